@@ -180,7 +180,7 @@ Every quantity below is an integer. ``>>>`` is an arithmetic right shift (roundi
 Mixer
 ~~~~~
 
-The NCO phase is a 32-bit accumulator. It is cleared when the core's FIFO read side leaves reset (after ``rst_n`` and after an ADC reset), and it advances by k x 2^28 for every sample set the core takes, whether or not the set is used. The set taken with phase P uses table index j = P[31:28], with
+The NCO phase is a 32-bit accumulator. It is cleared when the core's FIFO read side leaves reset (after ``rst_n`` and after an ADC reset), and it advances by k x 2^28 after every sample set the core takes, whether or not the set is used. The first set after the clear uses phase 0, and the set taken with phase P uses table index j = P[31:28], with
 
 ========= ====== ====== ====== ====== ====== ====== ====== ======
 j         0      1      2      3      4      5      6      7
@@ -208,7 +208,7 @@ with the raised-cosine ramp R[n] = round(32768 (1 - cos(pi (n + 1) / 17)) / 2):
 279   1106  2454  4276  6510  9081  11900 14872 17896 20868 23687 26258 28492 30314 31662 32489
 ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-The window is a rectangle of D - 16 sets smoothed by a 17-tap kernel, and D - 16 is a multiple of 16. Its spectrum is therefore zero at every multiple of fs/16 but zero frequency, so neither the image at twice the IF nor an ADC offset leaks into the accumulations.
+The window is a rectangle of D - 16 sets smoothed by a 17-tap kernel, and D - 16 is a multiple of 16. Its spectrum is therefore zero at every multiple of fs/16 but zero frequency, so neither the image at twice the IF nor an ADC offset leaks into the accumulations. The mixer's rounding still adds a small constant of a few units to the block sums.
 
 Each receiver has two 48-bit accumulators, AI = sum of mi[n] * w[n] and AQ = sum of mq[n] * w[n] over the dwell. The sums cannot overflow: each term is below 2^30 in magnitude and D is below 2^16.
 
@@ -235,7 +235,7 @@ In flag codes mq is zero.
 3. If s <= 0, the mantissas are I x 2^-s and Q x 2^-s, and e = E + s.
 4. If s > 0, the mantissas are (I + 2^(s-1)) >>> s and (Q + 2^(s-1)) >>> s (round half up), and e = E + s. If either mantissa comes to 2^27, s is increased by one and step 4 is repeated on the original I and Q.
 
-A normalized value thus has both mantissas in [-2^27, 2^27 - 1] and the larger one at least 2^26 in magnitude, or 2^26 - 1 below zero.
+A normalized value thus has both mantissas in [-2^27, 2^27 - 1], and the larger magnitude is at least 2^26. Note that (-2^26, 0, e) normalizes again to (-2^27, 0, e - 1), so an operation that passes an operand through unchanged must not normalize it.
 
 At the end of the dwell each receiver's accumulations become ``normalize(AI, AQ, 0)``.
 
@@ -261,7 +261,7 @@ The correction is the one-path two-port model with the device taken as symmetric
 
   S11 = d / (ER + ES d), S21 = t ER (1 - EL S11) / (ET (ER + ES d)), where d = br/a - ED and t = bt/a - EX.
 
-Multiplying through by a leaves a single reciprocal. The engine computes, in this data order:
+Multiplying through by a leaves a single reciprocal. The engine computes, in this data order (a value is zero when both its mantissas are zero, whatever its exponent):
 
 ===== ==================== ===== ======================
 Step  Operation            Step  Operation
@@ -276,7 +276,7 @@ Step  Operation            Step  Operation
 8     G = mul(ET, N)       16    S21 = mul(u8, R)
 ===== ==================== ===== ======================
 
-Independent steps may run in any order, since each result depends only on its operands. If a is zero, or G is zero, both results are the zero-reference flag code. A result with an exponent above 127 is written as the overflow flag code, and one below -127 as zero. The event ``correction_flag`` is raised whenever a flag code is written.
+Independent steps may run in any order, since each result depends only on its operands. If a is zero, or G is zero, both results are the zero-reference flag code. Intermediate values, S11 among them, keep the engine's exponent, and only the two written words are checked for range: a word with an exponent above 127 is written as the overflow flag code, and one below -127 as zero. The event ``correction_flag`` is raised whenever the zero-reference or overflow code is written. Host-written terms are taken as values even with the exponent -128.
 
 The six terms of a direction are read from the term memories during its dwell and latched into the engine when its correction starts, so the next direction's read cannot change terms in use.
 
