@@ -1,6 +1,6 @@
 // Hammerhead-IFR chip: pad ring, clock and reset structure, and core.
 module hammerhead #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  wire       clk,
     input  wire       rst_n,

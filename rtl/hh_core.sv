@@ -1,6 +1,6 @@
 // Core of Hammerhead-IFR: ADC capture, measurement, correction, memories and host port.
 module hh_core #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  wire       clk_group0,
     input  wire       clk_group1,
