@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/hammerhead.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci model-test cases cases-check bench mutants early check-floorplan signoff
+.PHONY: ci model-test cases cases-check bench mutants early check-floorplan check-floorplan-bad signoff
 
 # MODEL
 model-test:
@@ -28,11 +28,14 @@ mutants:
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early
 
-check-floorplan: $(RESULTS)/3_place.odb
-	openroad -exit -no_splash -threads 1 -python scripts/check_floorplan.py $< $(SIGNOFF_CONFIG)
+check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
+	openroad -exit -no_splash -threads 1 -python scripts/check_floorplan.py $^ flow/config.mk
+
+check-floorplan-bad: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
+	tests/check_floorplan_bad.sh $^ flow/config.mk
 
 # CI
-ci: model-test cases-check bench place early check-floorplan
+ci: model-test cases-check bench place early check-floorplan check-floorplan-bad
 
 # SIGN-OFF
 signoff:

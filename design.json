@@ -75,7 +75,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=memories",
+      "+test=resets",
+      "+test=errors",
+      "+test=synthesizer"
     ]
   },
   "spec": "doc/interface.rst",

@@ -128,13 +128,13 @@ Bit Event             Raised when
 7   fifo_overflow     a sample set was lost
 8   adc_reset_point   an ADC reset abandoned a direction in progress
 9   correction_flag   a corrected value was written as a flag code
-16  sweep_done        a sweep ran to its last point
+16  sweep_done        a sweep ran to its last point and every value it measured is in the trace
 === ================= ===============================================================
 
 Sweep
 -----
 
-A start command runs the points from ``first_point`` to ``last_point`` in order (none if ``first_point`` is greater). For each point the forward direction comes first if selected, then the reverse direction. Each selected direction is one exchange with the synthesizer, and each rise of ``sweep_step`` asks the synthesizer for the next entry of its frequency list. The synthesizer list therefore holds one entry per selected direction, and ``sweep_dir`` tells it which port drives the stimulus.
+A start command runs the points from ``first_point`` to ``last_point`` in order (none if ``first_point`` is greater). Busy stays set, and ``sweep_done`` waits, until the last direction's values are written to the trace, so the host can read the whole trace as soon as it sees the event. A start while busy is set is ignored. For each point the forward direction comes first if selected, then the reverse direction. Each selected direction is one exchange with the synthesizer, and each rise of ``sweep_step`` asks the synthesizer for the next entry of its frequency list. The synthesizer list therefore holds one entry per selected direction, and ``sweep_dir`` tells it which port drives the stimulus.
 
 Handshake
 ~~~~~~~~~

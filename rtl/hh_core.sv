@@ -187,7 +187,9 @@ module hh_core #(
     wire [2:0]   result_code;
     wire [255:0] result_words;
     wire         dwell_last;
+    wire         sequencer_busy;
     wire         busy;
+    wire         flag_result;
     wire [8:0]   current_point;
     wire         current_dir;
     wire         ev_settle_limit;
@@ -232,7 +234,7 @@ module hh_core #(
         .result_code(result_code),
         .result_words(result_words),
         .dwell_last(dwell_last),
-        .busy(busy),
+        .busy(sequencer_busy),
         .current_point(current_point),
         .current_dir(current_dir),
         .ev_settle_limit(ev_settle_limit),
@@ -366,6 +368,9 @@ module hh_core #(
         .answer_data(answer_data)
     );
 
+    // A flagged direction goes straight to the trace, without a dwell_last.
+    assign flag_result = result_valid & (result_code != 3'd0);
+
     hh_regs u_regs (
         .clk(clk_group2),
         .rst_n(core_rst_n),
@@ -385,7 +390,7 @@ module hh_core #(
         .lock_timeout(lock_timeout),
         .first_point(first_point),
         .last_point(last_point),
-        .busy(busy),
+        .sequencer_busy(sequencer_busy),
         .current_point(current_point),
         .current_dir(current_dir),
         .ev_settle_limit(ev_settle_limit),
@@ -399,7 +404,9 @@ module hh_core #(
         .settle_latency(settle_latency),
         .settle_latency_valid(settle_latency_valid),
         .dwell_last(dwell_last),
+        .flag_result(flag_result),
         .trace_write(trace_write),
+        .busy(busy),
         .irq(irq),
         .adc_soft_reset(adc_soft_reset),
         .read_hold(read_hold),

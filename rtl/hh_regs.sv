@@ -22,7 +22,7 @@ module hh_regs (
     output logic [15:0] lock_timeout,
     output logic [8:0]  first_point,
     output logic [8:0]  last_point,
-    input  wire         busy,
+    input  wire         sequencer_busy,
     input  wire  [8:0]  current_point,
     input  wire         current_dir,
 
@@ -38,7 +38,9 @@ module hh_regs (
     input  wire  [7:0]  settle_latency,
     input  wire         settle_latency_valid,
     input  wire         dwell_last,
+    input  wire         flag_result,
     input  wire         trace_write,
+    output wire         busy,
     output logic        irq,
 
     // ADC RESET HANDSHAKE
@@ -403,7 +405,7 @@ module hh_regs (
             end
             engine_reset <= command_issue[2];
             stop <= command_issue[1];
-            start <= command_issue[0];
+            start <= command_issue[0] & ~sweep_finishing;
         end
     end
 
@@ -437,12 +439,39 @@ module hh_regs (
         end
     end
 
+    // SWEEP COMPLETION
+    // The sequencer finishes at the last dwell, about 100 cycles before that direction's words are in the
+    // trace. Busy and the done event are held until every direction handed to the correction is written.
+    logic       sweep_finishing;
+    logic [1:0] writes_open;
+    wire        sweep_complete;
+
+    assign sweep_complete = sweep_finishing & (writes_open == 2'd0);
+    assign busy = sequencer_busy | sweep_finishing;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_finishing <= 1'b0;
+            writes_open <= 2'd0;
+        end else if (engine_reset) begin
+            sweep_finishing <= 1'b0;
+            writes_open <= 2'd0;
+        end else begin
+            if (ev_sweep_done) begin
+                sweep_finishing <= 1'b1;
+            end else if (stop | sweep_complete) begin
+                sweep_finishing <= 1'b0;
+            end
+            writes_open <= writes_open + {1'b0, dwell_last} + {1'b0, flag_result} - {1'b0, trace_write};
+        end
+    end
+
     // EVENTS AND INTERRUPT
     // An event in the cycle of its clearing write stays set.
     wire [10:0] event_raised;
     wire [10:0] event_cleared;
 
-    assign event_raised = {ev_sweep_done, ev_correction_flag, ev_adc_reset_point, fifo_overflow, refused_config,
+    assign event_raised = {sweep_complete, ev_correction_flag, ev_adc_reset_point, fifo_overflow, refused_config,
                            refused_dwell, refused_access, ev_lock_timeout, ev_lock_lost_dwell, ev_lock_lost_settle,
                            ev_settle_limit};
     assign event_cleared = write_events ? {request_data[16], request_data[9:0]} : 11'd0;

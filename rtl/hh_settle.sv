@@ -118,9 +118,6 @@ module hh_settle (
   always_comb begin
     state_next = state;
     case (state)
-      IDLE: begin
-        state_next = IDLE;
-      end
       LOAD: begin
         if (entry_full) begin
           state_next = SELECT;
@@ -166,10 +163,13 @@ module hh_settle (
           state_next = SELECT;
         end
       end
-      default: begin
+      HOLD: begin
         if (!adc_reset_active) begin
           state_next = WAIT_HIGH;
         end
+      end
+      default: begin
+        state_next = IDLE;
       end
     endcase
     if (adc_abandon) begin
@@ -221,7 +221,7 @@ module hh_settle (
         sweep_dir <= ~pending[0];
         current_point <= point;
       end
-      if (dwell_done | ((state == DWELL) & (state_next == SELECT)) | ((state == SETTLE) & (state_next == SELECT))) begin
+      if (((state == SETTLE) | (state == DWELL)) & (state_next == SELECT)) begin
         pending <= sweep_dir ? 2'b00 : {pending[1], 1'b0};
       end
 
