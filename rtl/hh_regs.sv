@@ -383,6 +383,8 @@ module hh_regs (
     end
 
     // COMMANDS
+    // Start is held back while a finished sweep still has directions to write.
+    logic       sweep_finishing;
     // One command bit acts per cycle, in the order ADC reset, engine reset, stop, start.
     logic [2:0] command_pending;          // engine reset, stop, start
     wire  [2:0] command_issue;
@@ -442,7 +444,6 @@ module hh_regs (
     // SWEEP COMPLETION
     // The sequencer finishes at the last dwell, about 100 cycles before that direction's words are in the
     // trace. Busy and the done event are held until every direction handed to the correction is written.
-    logic       sweep_finishing;
     logic [1:0] writes_open;
     wire        sweep_complete;
 

@@ -1,0 +1,51 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR ?= build/hammerhead
+FLOW_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD_PATH = $(abspath $(BUILD_DIR))
+RESULTS = $(BUILD_PATH)/results
+
+# ORFS runs in its own folder and writes only below the build folder.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
+  NUM_CORES=$(FLOW_THREADS) \
+  WORK_HOME=$(BUILD_PATH) \
+  RESULTS_DIR=$(RESULTS) \
+  LOG_DIR=$(BUILD_PATH)/logs \
+  REPORTS_DIR=$(BUILD_PATH)/reports \
+  OBJECTS_DIR=$(BUILD_PATH)/objects
+
+SYNTH_INPUTS = $(wildcard rtl/*.sv design.json) $(VERILOG_FILES) \
+  $(FLOW_DIR)/config.mk $(FLOW_DIR)/hammerhead.sdc \
+  $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/core_side.tcl
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/scripts/,floorplan.tcl tracks.tcl fastroute.tcl tapcell.tcl pdn.tcl pad_straps.tcl)
+
+.PHONY: synth floorplan place images
+
+synth: $(RESULTS)/1_synth.odb
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+place: $(RESULTS)/3_place.odb
+
+images: $(BUILD_PATH)/floorplan.png $(BUILD_PATH)/placement.png
+
+# The do- targets run a stage without ORFS's own file checks, which would
+# otherwise rerun its stock synthesis front end.
+$(RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
+	$(ORFS) do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/scripts/image.tcl
+
+$(BUILD_PATH)/floorplan.png: $(RESULTS)/2_floorplan.odb $(FLOW_DIR)/scripts/image.tcl
+	IMAGE_ODB=$< IMAGE_PNG=$@ $(IMAGE)
+
+$(BUILD_PATH)/placement.png: $(RESULTS)/3_place.odb $(FLOW_DIR)/scripts/image.tcl
+	IMAGE_ODB=$< IMAGE_PNG=$@ $(IMAGE)
