@@ -40,12 +40,12 @@ ADC bus
 
 Each receiver sends one 14-bit two's-complement sample per ``adc_clk`` cycle on seven pins. Bits 6:0 are launched by a rising edge and bits 13:7 by the following falling edge. Data is valid from 4.5 ns after each edge until 1.0 ns after the next one. The four receivers are sampled together, so each ``adc_clk`` cycle delivers one sample set.
 
-A sample set that finds its FIFO full is lost. It is counted in LOST, and the event ``fifo_overflow`` is raised. With ``adc_clk`` at 50 MHz and ``clk`` at 103 MHz no set is lost.
+A sample set that finds any of the four FIFOs full is dropped from all four, so the receivers stay aligned. It is counted in LOST, and the event ``fifo_overflow`` is raised. With ``adc_clk`` at 50 MHz and ``clk`` at 103 MHz no set is lost. The core takes at most one set every two ``clk`` cycles, so sets are lost only when ``adc_clk`` runs faster than half of ``clk``. Each loss crosses to the core as a toggle, so LOST is exact while ``adc_clk`` is slower than ``clk``, and undercounts beyond that.
 
 Reset
 ~~~~~
 
-``rst_n`` resets every register and every domain. The memories keep their contents. The host must wait at least 200 ns after ``rst_n`` rises before it lowers ``spi_cs_n``. A frame that starts earlier, or while ``rst_n`` is low, is ignored.
+``rst_n`` resets every register and every domain. The memories keep their contents. The host must wait at least 200 ns after ``rst_n`` rises before it lowers ``spi_cs_n``. A frame that starts while ``rst_n`` is low, or within 120 ns after it rises, is ignored whole. One that starts between 120 and 200 ns after the rise is either taken or ignored whole, depending on when the core's reset synchronizer releases.
 
 SPI
 ---

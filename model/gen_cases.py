@@ -266,6 +266,19 @@ def long_set():
     return cases
 
 
+def round_set():
+    # With a 16-periodic input every accumulation is 2048 (D - 16) P, so only the longest dwell
+    # makes the lane normalizer drop set bits. Small offsets and image terms keep P odd.
+    rng = random.Random(77)
+    cases = CaseSet("round", 7, 0, 0x0010)
+    cases.add_point(0, 0xFFF0, 100, True, False)
+    cases.waves[(0, hh.FORWARD)] = [tone(7, 7600, 3001, 3, 77, 5), tone(7, -5001, 6000, -7, 31, -9),
+                                    tone(7, 2003, -7000, 11, 3, 1), tone(7, -7900, -1001, 1, -5, 13)]
+    cases.terms[(0, hh.FORWARD)] = error_terms(rng)
+    cases.checks = list(cases.selected())
+    return cases
+
+
 # EXPECTED TRACE
 
 def expected_words(cases):
@@ -336,7 +349,7 @@ def write_set(cases, folder):
 def generate(folder):
     os.makedirs(folder, exist_ok=True)
     names = []
-    for build in (workload_set, corner_set, long_set):
+    for build in (workload_set, corner_set, long_set, round_set):
         cases = build()
         write_set(cases, folder)
         names.extend(cases.name + suffix for suffix in

@@ -29,8 +29,8 @@ module hh_adc_source (
             if (!enable)
                 wait (enable);
             half_ns = real'(period_ps) / 2000.0;
-            // Data changes 1.0 to 4.5 ns after each edge; an eighth of the period keeps that at 20 ns
-            // and stays inside the half period when the clock is pushed faster.
+            // Data changes 1.0 to 4.5 ns after each edge. An eighth of the period gives 2.5 ns at 20 ns,
+            // and stays inside the half period when the clock runs faster.
             launch_ns = half_ns / 4.0;
 
             // rising edge: sample n, bits 6:0

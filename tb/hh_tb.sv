@@ -780,6 +780,18 @@ module hh_tb;
         end
     endtask
 
+    // Busy stays set until the last direction is in the trace, so its slots are read at once.
+    task automatic check_last_direction(input string what);
+        int point;
+        int slot;
+        if (exchange_total == 0)
+            return;
+        point = int'(exchange_list[exchange_total - 1][8:0]);
+        slot = 2 * int'(exchange_list[exchange_total - 1][9]);
+        if (slot_kind[4 * point + slot] != SLOT_UNKNOWN)
+            check_trace(point, slot, 2, {what, ", last direction as busy clears"});
+    endtask
+
     // Polls STATUS until busy clears.
     task automatic wait_sweep_end(input real limit_us, input string what);
         logic [31:0] value;
@@ -798,9 +810,8 @@ module hh_tb;
             reg_read(REG_STATUS, value);
         end
         sweep_running = 1'b0;
-
-        // last correction
-        #1500.0;
+        if (!sweep_cut)
+            check_last_direction(what);
         if (!sweep_cut) begin
             if (exchange_count != exchange_total)
                 fail($sformatf("%s: %0d step rises, expected %0d", what, exchange_count, exchange_total));
@@ -983,8 +994,16 @@ module hh_tb;
     endtask
 
     // PROGRAMMING A CASE SET
+    // The NCO keeps its phase when if_index changes, and with an even index the phase could then take
+    // values that no offset d gives. An ADC reset after the write clears it.
+    task automatic write_config_clean(input logic [31:0] value);
+        write_config(value);
+        reg_write(REG_COMMAND, {28'd0, COMMAND_ADC_RESET});
+        new_epoch();
+    endtask
+
     task automatic program_set();
-        write_config(case_config[0]);
+        write_config_clean(case_config[0]);
         write_sweep(case_config[1]);
         expect_reg(REG_CONFIG, shadow_config, "CONFIG from the case set");
         expect_reg(REG_SWEEP, shadow_sweep, "SWEEP from the case set");
@@ -1074,7 +1093,7 @@ module hh_tb;
             end
         end
         sweep_running = 1'b0;
-        #1500.0;
+        check_last_direction("workload");
         irq_quiet = 1'b0;
         if (exchange_count != exchange_total)
             fail($sformatf("workload: %0d step rises, expected %0d", exchange_count, exchange_total));
@@ -1318,6 +1337,7 @@ module hh_tb;
         expect_reg(REG_IRQ_ENABLE, 32'h0001_0203, "IRQ_ENABLE written in the first frame");
         write_irq_enable(32'd0);
         expect_reg(REG_CONFIG, CONFIG_RESET, "CONFIG after the reset");
+
     endtask
 
     // MEMORY AND COLLISION TEST
@@ -1706,7 +1726,7 @@ module hh_tb;
 
         // measure again after rst_n
         write_irq_enable(32'h0001_03FF);
-        write_config(case_config[0]);
+        write_config_clean(case_config[0]);
         write_sweep(case_config[1]);
         start_sweep();
         wait_sweep_end(1500.0, "sweep after rst_n");
@@ -1837,11 +1857,10 @@ module hh_tb;
         single_sweep(SCRATCH_REVERSE, SCRATCH_REVERSE);
         sweep_cut = 1'b1;
         raise(EV_LOCK_TIMEOUT);
-        value = 32'd0;
         elapsed = $realtime;
         wait_irq(50000.0);
         elapsed = $realtime - elapsed;
-        if (elapsed > real'(512 + 20) * clk_period)
+        if (elapsed < real'(512 - 10) * clk_period || elapsed > real'(512 + 20) * clk_period)
             fail($sformatf("lock time-out at the start after %0.1f cycles, expected 512", elapsed / clk_period));
         if (exchange_count != 0)
             fail("a step rose while the lock was high at the start");
@@ -1913,20 +1932,21 @@ module hh_tb;
         check_events("lock lost for good");
         clear_events(EVENT_MASK);
 
-        // FIFO overflow: the core takes at most one set per clk cycle, and the FIFO holds 16
+        // FIFO overflow: the core takes at most one set every two clk cycles, and the FIFO holds 16
         write_config(case_config[0]);
-        adc_period_ps = 32'd6000;
+        adc_period_ps = 32'd14000;
         new_epoch();
         lost = int'(adc_index);
-        #2000.0;
+        #3000.0;
         adc_period_ps = 32'd20000;
         lost = int'(adc_index) - lost;
         #200.0;
         raise(EV_FIFO_OVERFLOW);
         reg_read(REG_LOST, value);
-        note($sformatf("LOST %0d after %0d sets at 6 ns", value, lost));
-        if (int'(value[15:0]) < lost - int'(2200.0 / clk_period) - 17 || int'(value[15:0]) > lost || value[31:16] != 0)
-            fail($sformatf("LOST 0x%08h after %0d sets at 6 ns", value, lost));
+        note($sformatf("LOST %0d after %0d sets at 14 ns", value, lost));
+        if (int'(value[15:0]) < lost - int'(3200.0 / (2.0 * clk_period)) - 17 || int'(value[15:0]) > lost
+            || value[31:16] != 0)
+            fail($sformatf("LOST 0x%08h after %0d sets at 14 ns", value, lost));
         check_events("FIFO overflow");
         reg_write(REG_LOST, 32'h0000_0001);
         expect_reg(REG_LOST, 32'd0, "LOST after clearing");
@@ -2007,14 +2027,14 @@ module hh_tb;
         check_events("sweep started with an ADC reset");
         clear_events(EVENT_MASK);
 
-        // LOST saturates
-        adc_period_ps = 32'd4000;
+        // LOST saturates: over 140000 sets at 10 ns, of which the core takes at most 72200
+        adc_period_ps = 32'd10000;
         new_epoch();
-        #600000.0;
+        #1400000.0;
         adc_period_ps = 32'd20000;
         #200.0;
         raise(EV_FIFO_OVERFLOW);
-        expect_reg(REG_LOST, 32'h0000_FFFF, "LOST after 150000 sets at 4 ns");
+        expect_reg(REG_LOST, 32'h0000_FFFF, "LOST after 140000 sets at 10 ns");
         reg_write(REG_LOST, 32'd0);
         expect_reg(REG_LOST, 32'd0, "LOST cleared after saturating");
         check_events("LOST saturation");
