@@ -90,7 +90,7 @@ Reset values are: CONFIG 0xFFFF_1001 (``if_index`` 1, ``settle_limit`` 16, ``loc
 * ``settle_limit`` is the largest number of settling blocks in one attempt. Values 0 and 1 act as 2.
 * ``lock_timeout`` sets each handshake wait to (``lock_timeout`` + 1) x 256 ``clk`` cycles.
 * COMMAND bits act once per write. Start begins a sweep when none runs and is ignored otherwise. Stop ends a running sweep at once. Engine reset and ADC reset are described under Resets below. A write with several bits set acts in the order ADC reset, engine reset, stop, start.
-* TERM_DATA_HI is a staging register. A TERM_DATA_LO write stores {TERM_DATA_HI, data} at TERM_ADDR in one cycle. A TERM_DATA_LO read fetches the word at TERM_ADDR, returns bits 31:0 and loads bits 63:32 into TERM_DATA_HI. TERM_ADDR does not increment.
+* TERM_DATA_HI is a staging register. A TERM_DATA_LO write stores {TERM_DATA_HI, data} at TERM_ADDR in one cycle. A TERM_DATA_LO read fetches the word at TERM_ADDR, returns bits 31:0 and loads bits 63:32 into TERM_DATA_HI. TERM_ADDR does not increment. A term index of 6 or 7 selects no memory: a TERM_DATA_LO write stores nothing, and a read returns zero and leaves TERM_DATA_HI unchanged.
 * A TRACE_DATA_LO read fetches the word at TRACE_ADDR, returns bits 31:0, keeps bits 63:32 for TRACE_DATA_HI, and then increments TRACE_ADDR (slot first, then point, wrapping from point 511 slot 3 to 0).
 * STATUS current point and direction are those of the exchange in progress, or of the last one.
 
