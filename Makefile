@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/hammerhead.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci model-test cases cases-check bench mutants early check-floorplan check-floorplan-bad signoff
+.PHONY: ci model-test cases cases-check bench mutants early check-floorplan check-floorplan-bad scan-sim scan-sim-bad four-state four-state-bad signoff
 
 # MODEL
 model-test:
@@ -29,13 +29,29 @@ early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early
 
 check-floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
-	openroad -exit -no_splash -threads 1 -python scripts/check_floorplan.py $^ flow/config.mk
+	openroad -exit -no_splash -threads 1 -python scripts/check_floorplan.py $^ flow/config.mk --chains $(RESULTS)/scan_chains.txt
 
 check-floorplan-bad: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 	tests/check_floorplan_bad.sh $^ flow/config.mk
 
+# SCAN AND RESET CHECKS
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	tests/scan/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD_PATH)/scan_shift
+
+scan-sim-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	tests/scan/scan_shift_bad.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+four-state:
+	tests/four_state/four_state.sh . $(BUILD_PATH)/four_state
+
+four-state-bad:
+	tests/four_state/four_state_bad.sh
+
 # CI
-ci: model-test cases-check bench place early check-floorplan check-floorplan-bad
+ci: model-test cases-check bench four-state place early check-floorplan check-floorplan-bad
 
 # SIGN-OFF
 signoff:

@@ -115,3 +115,38 @@ Five later cases held for the plan as reviewed. Each is fixed in the interface s
      - medium
      - The decision is applied at the window stage, and the dwell starts with the set right after the block.
      - FIGURE ``settle_latency_cycles`` of test=workload at LANES=2 (2 or 3 cycles).
+
+Found during implementation
+---------------------------
+
+These faults were found while the RTL and the testbench were written. Each changed the specification, and the RTL follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The four FIFOs' read-pointer synchronizers can resolve a full FIFO differently, so one receiver could drop a set that the others keep and the lanes would lose alignment for the rest of the sweep.
+     - high
+     - A set that finds any FIFO full is dropped from all four, and only one loss is counted.
+     - test=errors (overflow with ``adc_clk`` faster than the core can take sets, then a checked measurement).
+   * - I2
+     - The sequencer ended a sweep at the last dwell, about 100 cycles before the correction wrote that direction, so a host reading the trace on ``sweep_done`` read stale words.
+     - medium
+     - Busy and ``sweep_done`` are held until every direction handed to the correction is in the trace.
+     - test=workload and every sweep in the testbench (last direction read as soon as busy clears).
+   * - I3
+     - Each lost set crosses to the core as a toggle, so LOST undercounts once losses come faster than the core clock can sample them.
+     - low
+     - The specification states that LOST is exact while ``adc_clk`` is slower than ``clk``, which covers every case in which sets can be lost with the core running.
+     - test=errors (exact count at 14 ns, saturation at 10 ns).
+   * - I4
+     - The port cannot both ignore every frame that starts before 200 ns after ``rst_n`` and take one that starts at 200 ns, because the release of the core's reset synchronizer moves by a clock cycle.
+     - low
+     - Frames within 120 ns of the rise are ignored, and frames between 120 and 200 ns may be taken or ignored whole.
+     - test=registers (a frame at 100 ns ignored, the first frame at 200 ns taken).

@@ -13,7 +13,8 @@ else
   RTL_FILES := $(wildcard $(PROJECT_DIR)/rtl/*.sv)
 endif
 export VERILOG_FILES ?= $(RTL_FILES)
-export SDC_FILE = $(FLOW_DIR)/hammerhead.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export PLATFORM_TCL = $(FLOW_DIR)/scripts/strict_sdc.tcl
 
 # SRAMS
 ifeq ($(PDK_ROOT),)
@@ -64,12 +65,16 @@ export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/pad_straps.tcl
 export MACRO_PLACE_HALO = 40 40
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
 export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supplies.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

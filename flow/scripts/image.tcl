@@ -13,4 +13,6 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
-save_image -width 1200 $::env(IMAGE_PNG)
+
+# Below about 900 pixels the GUI leaves out the standard cells.
+save_image -width 900 $::env(IMAGE_PNG)

@@ -4,7 +4,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$} -power
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
 add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+
+# global_connect skips dont_touch cells, so the delay line cells are released
+# for it and held again afterwards.
+set delay_cells [get_cells -filter "ref_name =~ sg13g2_dlygate*" *]
+unset_dont_touch $delay_cells
 global_connect
+set_dont_touch $delay_cells
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

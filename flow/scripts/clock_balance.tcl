@@ -1,0 +1,163 @@
+# The tree builder balances each clock net on its own: every group mux and
+# every clock gate starts a new tree, and the branches that detour around the
+# SRAM rows come out up to 1.5 ns late. These procedures time the built tree in
+# capture mode, where one clock reaches every register, and pad each early
+# branch with buffers at the highest point where the whole branch is early.
+# Padding goes below the group muxes, so the shift offsets keep their delay
+# lines, and above the ADC and SPI test muxes, so func timing of those two
+# domains is left as built.
+
+namespace eval clock_balance {
+  variable step 0.1
+  variable inserted 0
+  variable latest
+}
+
+proc clock_balance::driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock latency at a pin. Behind an inverter the rising clock edge arrives as
+# a fall.
+proc clock_balance::arrival { iterm } {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set edge [expr { [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]] ? "fall" : "rise" }]
+  return [get_property [sta::find_pin $name] arrival_max_$edge]
+}
+
+# Output of a clock cell that passes the clock on from this input pin in
+# capture mode, or "" for a register, a disabled input or a cell outside the
+# tree.
+proc clock_balance::next_net { iterm } {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if { [string match sg13g2_buf_* $master] } {
+    return [[$inst findITerm X] getNet]
+  }
+  if { [string match sg13g2_inv_* $master] } {
+    return [[$inst findITerm Y] getNet]
+  }
+  if { $master eq "sg13g2_slgcp_1" && $pin eq "CLK" } {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return ""
+}
+
+proc clock_balance::is_register_clock { iterm } {
+  set master [[$iterm getInst] getMaster]
+  if { [$master isBlock] } {
+    return 1
+  }
+  return [expr { [string match sg13g2_*df* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK" }]
+}
+
+# Latest leaf arrival below a net. A leaf is a net that drives registers,
+# timed at its driver. The test mux inputs count as leaves at the latest
+# arrival of their own tree.
+proc clock_balance::measure { net } {
+  variable latest
+  set worst -1e9
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set value -1e9
+    if { [set next [next_net $iterm]] ne "" } {
+      set value [measure $next]
+    } elseif { [is_register_clock $iterm] } {
+      set value [arrival [driver $net]]
+    } elseif { [string match u_clock_reset.u_*_clock_mux.u_cell [[$iterm getInst] getName]]
+      && [[$iterm getMTerm] getName] eq "A1" } {
+      set value [measure_test_mux [$iterm getInst]]
+    }
+    set latest($iterm) $value
+    set worst [expr { max($worst, $value) }]
+  }
+  set latest($net) $worst
+  return $worst
+}
+
+# The test mux passes its own domain's clock in func, so the tree below it is
+# timed there and shifted to the arrival at its test input.
+proc clock_balance::measure_test_mux { mux } {
+  set_case_analysis 0 [get_ports test_mode]
+  set below [expr { [measure [[$mux findITerm X] getNet]] - [arrival [$mux findITerm A0]] }]
+  set_case_analysis 1 [get_ports test_mode]
+  return [expr { $below + [arrival [$mux findITerm A1]] }]
+}
+
+proc clock_balance::add_buffer { master input_net location } {
+  variable inserted
+  set block [ord::get_db_block]
+  set name clock_balance_[incr inserted]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  return $output_net
+}
+
+# Delays the children of a net so that each reaches the net's latest arrival
+# plus the extra shift. Children that need the same number of buffers share
+# one tap of a buffer ladder placed at the driver.
+proc clock_balance::pad { net shift } {
+  variable latest
+  variable step
+  set source [driver $net]
+  set source_inst [$source getInst]
+  set location [$source_inst getLocation]
+  set driver_master [[$source_inst getMaster] getName]
+  set last_master [expr { [string match sg13g2_buf_* $driver_master] ? $driver_master : "sg13g2_buf_8" }]
+
+  set taps {}
+  set depth 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || ![info exists latest($iterm)] || $latest($iterm) < -1e8 } {
+      continue
+    }
+    set buffers [expr { round(($shift + $latest($net) - $latest($iterm)) / $step) }]
+    if { $buffers > 0 } {
+      dict lappend taps $buffers $iterm
+      set depth [expr { max($depth, $buffers) }]
+    }
+    if { [set next [next_net $iterm]] ne "" } {
+      pad $next 0
+    }
+  }
+
+  set tap_net $net
+  for { set level 1 } { $level <= $depth } { incr level } {
+    set master [expr { $level == $depth ? $last_master : "sg13g2_buf_4" }]
+    set tap_net [add_buffer $master $tap_net $location]
+    if { [dict exists $taps $level] } {
+      foreach iterm [dict get $taps $level] {
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+    }
+  }
+}
+
+proc clock_balance::run { roots } {
+  variable latest
+  array unset latest
+  set_case_analysis 1 [get_ports test_mode]
+  set target -1e9
+  foreach root $roots {
+    set target [expr { max($target, [measure $root]) }]
+  }
+  foreach root $roots {
+    pad $root [expr { $target - $latest($root) }]
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  return $target
+}

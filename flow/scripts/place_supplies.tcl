@@ -1,0 +1,3 @@
+# Buffers from timing-driven placement and repair_design come without supply
+# connections.
+global_connect

@@ -1,0 +1,24 @@
+# STRICT SDC
+# While an SDC file is read, an object query that matches nothing stops the
+# run, where the timer would only warn and drop the constraint.
+if { [info commands ::sta::sta_warn_loose] eq "" } {
+  set ::sdc_strict 0
+
+  rename ::sta::sta_warn ::sta::sta_warn_loose
+  proc ::sta::sta_warn { id message } {
+    if { $::sdc_strict && [string match "*not found*" $message] } {
+      utl::error FLW 900 "SDC object matches nothing: $message"
+    }
+    ::sta::sta_warn_loose $id $message
+  }
+
+  rename ::read_sdc ::read_sdc_loose
+  proc ::read_sdc { args } {
+    set ::sdc_strict 1
+    try {
+      ::read_sdc_loose {*}$args
+    } finally {
+      set ::sdc_strict 0
+    }
+  }
+}
