@@ -66,3 +66,9 @@ set_false_path -hold -from [get_ports {sweep_lock rst_n}]
 # leaves a flop with no logic after it, so it gets a bound of one core period in place of an output delay.
 set_max_delay 9.708 -ignore_clock_latency -to [get_ports {sweep_step sweep_dir irq}]
 set_false_path -hold -to [get_ports {sweep_step sweep_dir irq}]
+
+# SCAN OUTPUTS
+# In functional mode each scan output follows the last flop of its chain, and nothing outside samples it. It
+# gets the same bound as the level outputs, so the path stays timed without an output budget.
+set_max_delay 9.708 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
