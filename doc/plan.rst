@@ -1,7 +1,7 @@
 Hammerhead-IFR plan
 ===================
 
-Hammerhead-IFR is a flat chip in IHP SG13G2. A ring of 71 pads surrounds one core with about 31,000 standard cells (estimate) and nine SRAM macros, clocked at 103 MHz. The core takes four 14-bit IF receivers from a DDR ADC, mixes each against a shared NCO, waits until short block sums agree, accumulates a windowed dwell and writes error-corrected S-parameters to an on-chip trace, which the host reads over SPI. Pins, registers and arithmetic are specified in the interface specification. These notes say how the chip is built and derive its main sizes and margins. Figures that rest on the planned cell area or on typical models are marked as estimates, and the last section lists what replaces them.
+Hammerhead-IFR is a flat chip in IHP SG13G2. A ring of 71 pads surrounds one core with 51,386 logic cells at the first synthesis (buffers and ties aside, against 31,000 planned) and nine SRAM macros, clocked at 103 MHz. The core takes four 14-bit IF receivers from a DDR ADC, mixes each against a shared NCO, waits until short block sums agree, accumulates a windowed dwell and writes error-corrected S-parameters to an on-chip trace, which the host reads over SPI. Pins, registers and arithmetic are specified in the interface specification. These notes say how the chip is built and derive its main sizes and margins. Figures that rest on the planned cell area or on typical models are marked as estimates, and the last section lists what replaces them.
 
 Data flow
 ---------
@@ -169,7 +169,7 @@ The pad row sits 140 um inside the die edge (70 um seal-ring offset and the 70 u
 
   die = C + 2 x (320 um + ring gap)
 
-The ring gap holds 2 um of clearance to the core, the two 10 um supply rings with 2 um between them, and 6 um to the pads, 30 um in all. The cell area in the table is the planned 0.80 mm2, an estimate. After the first synthesis with scan flops it is replaced by the synthesized area, and the rest of the table is recomputed from the two formulas.
+The ring gap holds 2 um of clearance to the core, the two 10 um supply rings with 2 um between them, and 6 um to the pads, 30 um in all. The cell area in the table is that of the first synthesis at LANES=2 (flow synthesis script, every flop counted as ``sg13g2_sdfrbp_1``, ABC buffers left out), 0.950 mm2 against the 0.80 mm2 planned. The flow computes C from it after synthesis (``flow/scripts/core_side.tcl``).
 
 =========================== ============================== ===============================
 Quantity                    Value                          Source
@@ -177,11 +177,11 @@ Quantity                    Value                          Source
 1024x64 macro               784.48 x 336.46 um, 0.2639 mm2 macro LEF
 512x32 macro                416.64 x 191.34 um, 0.0797 mm2 macro LEF
 A_macros                    2.1913 mm2                     8 x 1024x64 + 512x32
-A_cells                     0.80 mm2 (estimate)            first synthesis with scan flops
-core side C                 2,425 um (2,424.7 computed)    first formula
-keep-out side               485 um                         C / 5
-utilization at C = 2,425 um 53.0%                          definition above
-die side                    3,125 um                       second formula, ring gap 30 um
+A_cells                     0.950 mm2                      first synthesis with scan flops
+core side C                 2,485 um (2,484.5 as placed)   first formula
+keep-out side               497 um                         C / 5
+utilization as placed       53.04%                         floorplan check on the placement
+die side                    3,185 um                       second formula, ring gap 30 um
 =========================== ============================== ===============================
 
 Each 0.1 mm2 of cells adds about 40 um to the core side. The flow snaps the core to the row height (3.78 um) and the site width (0.48 um), which moves utilization by less than 0.2%.
@@ -397,7 +397,7 @@ The figures below rest on the planned cell area or on assumed loads and trees, a
 ===================================== =====================================================================
 Estimate                              Replaced by
 ===================================== =====================================================================
-cell area 0.80 mm2, core and die side first synthesis with scan flops and the formulas under *Core and die*
+cell area, core and die side          done: 0.950 mm2, core 2,485 um, die 3,185 um (first synthesis)
 region cell areas and densities       the first placement's density by region
 7,000 flops, chain lengths            the synthesized netlist and scan insertion
 peak power 42 mW, IR bound            the workload's activity and the static IR of signoff
