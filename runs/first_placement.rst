@@ -77,3 +77,8 @@ Not checked
 * The shift and capture modes and the fast corner's setup were not timed. The chains are not stitched.
 * Global routing was not run. The placer's estimate of 24% overflowed tiles is high, and the picture (``placement.png``) shows cells packed into channel 1, the west strip and the south region while the east strip below the keep-out stays nearly empty. Region densities are still to be recorded.
 * ``signoff run --early`` on the placed database gave SIGNOFF PARTIAL with lock, constrained, sdc and exceptions passing. The testbench was not rerun, since no RTL changed.
+
+Stitched chains
+---------------
+
+Run ``place-stitch`` repeats placement from the same synthesis and floorplan with the scan stitching of ``flow/scripts/scan_stitch.tcl`` after global placement (commit 0febdee). The groups came out at 2,547 flops each (33.3%) and the six chains at 1,273 or 1,274 flops, with the 28 ADC capture flops at the head of chain 1 and the SPI output flop at the head of chain 5. Once stitched, the scan outputs were unconstrained in ``func``, which the placed-design check reported (``FAIL unconstrained endpoints: 6 unconstrained``); ``constraints/func.sdc`` now bounds them like the other level outputs (481870f). After that the placed-design checks, ``scripts/check_floorplan.py`` with the chain definitions (``CHECK PASS``, utilization 53.04%) and ``signoff run --early`` (``SIGNOFF PARTIAL``, lock, constrained, sdc and exceptions passing) all pass. Timing is unchanged: ``wns max 0.00``, ``tns max 0.00``, ``worst slack max 0.03``.
