@@ -80,7 +80,8 @@
       "+test=memories",
       "+test=resets",
       "+test=errors",
-      "+test=synthesizer"
+      "+test=synthesizer",
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

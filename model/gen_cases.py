@@ -279,6 +279,72 @@ def round_set():
     return cases
 
 
+def carry_set():
+    # With if_index 4 the I block sum here is P = 215265, and a dwell of 16 x 1247 + 16 makes the
+    # accumulation 2^15 x 1247 P = 2^43 - 2^15, which the lane rounds up to 2^27. The receivers carry
+    # the wave shifted by 0 to 3 samples, so one of them meets that NCO phase at every offset.
+    cases = CaseSet("carry", 4, 0, 0x0010)
+    dwell = 16 * 1247 + 16
+    cases.add_point(0, dwell, 100, True, False)
+    base = [7688, 1000, -7688, 1000, 7688, 1000, -7688, 1000, 7688, 1000, -7690, 1000, 0, 1000, -7688, 1000]
+    waves = [base[shift:] + base[:shift] for shift in range(4)]
+    for offset in range(16):
+        j0 = (cases.if_index * offset) % 16
+        sums = [hh.periodic_accumulation(hh.block_sum(hh.mix_period(wave, cases.if_index, j0)), dwell)
+                for wave in waves]
+        assert any(rounding_carry(*pair) for pair in sums), offset
+    cases.waves[(0, hh.FORWARD)] = waves
+    cases.terms[(0, hh.FORWARD)] = error_terms(random.Random(78))
+    cases.checks = list(cases.selected())
+    return cases
+
+
+def burst_set():
+    # With if_index 4 a DC reference sums to (-4, -4) at every offset, so recip(a) meets m = 2^26.
+    # The bench adds single sets on b2, which ER = ET = ONE pass straight into S21.
+    cases = CaseSet("burst", 4, 1, 0x0010)
+    cases.add_point(0, 32, 100, True, False)
+    cases.waves[(0, hh.FORWARD)] = [[1000] * 16, [0] * 16, [0] * 16, [0] * 16]
+    cases.terms[(0, hh.FORWARD)] = [hh.ZERO, hh.ZERO, hh.ONE, hh.ZERO, hh.ZERO, hh.ONE]
+
+    # ET = (t, 0, -26) gives G = (-t, -t, -9). This t was searched out so that the engine's first
+    # estimate of q falls one short and the remainder correction has to raise it.
+    cases.add_point(1, 32, 100, True, False)
+    cases.waves[(1, hh.FORWARD)] = [[1000] * 16, [2000] * 16, [0] * 16, [3000] * 16]
+    cases.terms[(1, hh.FORWARD)] = [hh.ZERO, hh.ZERO, hh.ONE, hh.ZERO, hh.ZERO, Bfp(67525078, 0, -26)]
+    cases.checks = list(cases.selected())
+    return cases
+
+
+BURST_PULSES = (3, 1, -2)
+
+
+def burst_responses(cases):
+    # Words of point 0 for each pulse on b2 at dwell index i (32 for outside the dwell) and NCO
+    # index j of its set. The dwell starts 32 sets after the first settling set.
+    dwell, threshold, _, _ = hh.unpack_table_entry(cases.table[0])
+    waves = cases.waves[(0, hh.FORWARD)]
+    terms = cases.terms[(0, hh.FORWARD)]
+    words = []
+    for pulse in BURST_PULSES:
+        for index in range(33):
+            for j in range(16):
+                at = 32 + index
+
+                def source(n):
+                    samples = [wave[n % 16] for wave in waves]
+                    if n == at:
+                        samples[3] += pulse
+                    return samples
+
+                j0 = (j - cases.if_index * at) % 16
+                values, settled = hh.measure(source, cases.if_index, j0, dwell, threshold, SETTLE_LIMIT)
+                assert settled == 2
+                pair = hh.correct(*hh.direction_receivers(values, hh.FORWARD), terms)
+                words.extend(hh.pack_word(x) for x in pair)
+    return words
+
+
 # EXPECTED TRACE
 
 def expected_words(cases):
@@ -345,15 +411,20 @@ def write_set(cases, folder):
             expect.extend(words[(point, direction, offset)])
     write_hex(os.path.join(folder, cases.name + "_expect.hex"), expect, 16)
 
+    if cases.name == "burst":
+        write_hex(os.path.join(folder, "burst_pulse.hex"), [(pulse & 0x3FFF) << 42 for pulse in BURST_PULSES], 14)
+        write_hex(os.path.join(folder, "burst_response.hex"), burst_responses(cases), 16)
+
 
 def generate(folder):
     os.makedirs(folder, exist_ok=True)
     names = []
-    for build in (workload_set, corner_set, long_set, round_set):
+    for build in (workload_set, corner_set, long_set, round_set, carry_set, burst_set):
         cases = build()
         write_set(cases, folder)
         names.extend(cases.name + suffix for suffix in
                      ("_config.hex", "_table.hex", "_wave.hex", "_checks.hex", "_terms.hex", "_expect.hex"))
+    names.extend(("burst_pulse.hex", "burst_response.hex"))
     return names
 
 

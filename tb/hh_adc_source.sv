@@ -5,6 +5,10 @@ module hh_adc_source (
     input  logic [31:0]  period_ps,
     input  logic         steady,        // send the pattern instead of noise
     input  logic [895:0] pattern,       // sample i of receivers a1, b1, a2, b2 at [56i+55:56i]
+    input  logic [895:0] ramp,          // added to the pattern once per 16 samples from ramp_origin
+    input  logic [31:0]  ramp_origin,
+    input  logic [55:0]  burst,         // added to sample burst_index alone
+    input  logic [31:0]  burst_index,
     output logic         adc_clk,
     output logic [6:0]   adc_d0,
     output logic [6:0]   adc_d1,
@@ -14,6 +18,7 @@ module hh_adc_source (
 );
 
     logic [55:0] sample;
+    logic [31:0] periods;
     real         half_ns;
     real         launch_ns;
 
@@ -35,9 +40,15 @@ module hh_adc_source (
 
             // rising edge: sample n, bits 6:0
             adc_clk = 1'b1;
-            if (steady)
+            if (steady) begin
                 sample = pattern[56 * sample_index[3:0] +: 56];
-            else
+                periods = (sample_index - ramp_origin) >> 4;
+                for (int r = 0; r < 4; r++) begin
+                    sample[14 * r +: 14] += 14'(ramp[56 * sample_index[3:0] + 14 * r +: 14] * periods);
+                    if (sample_index == burst_index)
+                        sample[14 * r +: 14] += burst[14 * r +: 14];
+                end
+            end else
                 sample = {$urandom, $urandom};
             sample_index = sample_index + 1;
             #(launch_ns);

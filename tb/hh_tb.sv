@@ -116,6 +116,10 @@ module hh_tb;
     logic [31:0]  adc_period_ps = 32'd20000;
     logic         adc_steady;
     logic [895:0] adc_pattern = '0;
+    logic [895:0] adc_ramp = '0;
+    logic [31:0]  adc_ramp_origin = '0;
+    logic [55:0]  adc_burst = '0;
+    logic [31:0]  adc_burst_index = '1;
     logic [31:0]  adc_index;
 
     hh_adc_source u_adc (
@@ -123,6 +127,10 @@ module hh_tb;
         .period_ps    (adc_period_ps),
         .steady       (adc_steady),
         .pattern      (adc_pattern),
+        .ramp         (adc_ramp),
+        .ramp_origin  (adc_ramp_origin),
+        .burst        (adc_burst),
+        .burst_index  (adc_burst_index),
         .adc_clk      (adc_clk),
         .adc_d0       (adc_d0),
         .adc_d1       (adc_d1),
@@ -355,6 +363,7 @@ module hh_tb;
     logic [31:0] events_tolerated;
     bit          sweep_running;
     bit          sweep_cut;
+    logic [15:0] latency_floor;   // worst latencies read since the last clear
 
     logic [31:0] table_entry [0:511];
     bit          table_known [0:511];
@@ -374,6 +383,7 @@ module hh_tb;
         events_tolerated = '0;
         sweep_running = 1'b0;
         sweep_cut = 1'b0;
+        latency_floor = '0;
     endtask
 
     task automatic raise(input int event_bit);
@@ -522,6 +532,7 @@ module hh_tb;
     logic [31:0] case_config [0:2];
     logic [31:0] case_table [0:511];
     logic [55:0] case_wave [0:16383];
+    logic [55:0] ramp_wave [0:16383];   // per-period increments of case_wave
     logic [11:0] case_checks [0:255];
     logic [63:0] case_terms [0:1535];
     logic [63:0] case_expect [0:8191];
@@ -834,6 +845,8 @@ module hh_tb;
     logic [31:0] steady_from = '0;
 
     bit steady_early = 1'b0;   // steady from the step rise, so a direction settles in two blocks
+    bit burst_armed = 1'b0;    // adc_burst goes to the set burst_offset after the dwell's nominal start
+    int burst_offset = 0;
 
     assign adc_steady = (sweep_lock || steady_early) && sweep_step && adc_index >= steady_from && exchange_current >= 0
                         && !exchange_noise[exchange_current];
@@ -843,6 +856,8 @@ module hh_tb;
             lock_rise_time = $realtime;
             if (!steady_early)
                 steady_from = adc_index + $urandom_range(40, 0);
+            if (burst_armed)
+                adc_burst_index = adc_index + 32 + burst_offset;
             if (armed && sweep_step && exchange_current >= 0) begin
                 exchange_locked[exchange_current] = 1'b1;
                 exchange_lock[exchange_current] = $realtime;
@@ -880,9 +895,13 @@ module hh_tb;
                 if (sweep_dir !== exchange_list[exchange_count][9])
                     fail($sformatf("sweep_dir %0b at the step for point %0d, direction %0d expected", sweep_dir,
                                    exchange_list[exchange_count][8:0], exchange_list[exchange_count][9]));
-                for (int i = 0; i < 16; i++)
+                for (int i = 0; i < 16; i++) begin
                     adc_pattern[56 * i +: 56] = case_wave[32 * exchange_list[exchange_count][8:0]
                                                           + 16 * exchange_list[exchange_count][9] + i];
+                    adc_ramp[56 * i +: 56] = ramp_wave[32 * exchange_list[exchange_count][8:0]
+                                                       + 16 * exchange_list[exchange_count][9] + i];
+                end
+                adc_ramp_origin = adc_index;
                 if (steady_early)
                     steady_from = adc_index;
                 exchange_rise[exchange_count] = $realtime;
@@ -1034,9 +1053,24 @@ module hh_tb;
         end
     endtask
 
+    // The worst latencies since the last clear can only grow.
+    task automatic probe_latency(input string what, output logic [31:0] value);
+        reg_read(REG_LATENCY, value);
+        if (value[7:0] < latency_floor[7:0])
+            fail($sformatf("%s: worst settle latency fell from %0d to %0d cycles", what, latency_floor[7:0], value[7:0]));
+        if (value[15:8] < latency_floor[15:8])
+            fail($sformatf("%s: worst write latency fell from %0d to %0d cycles", what, latency_floor[15:8], value[15:8]));
+        latency_floor = value[15:0];
+    endtask
+
+    task automatic clear_latency(input logic [31:0] data);
+        reg_write(REG_LATENCY, data);
+        latency_floor = '0;
+    endtask
+
     task automatic check_latency(input string what);
         logic [31:0] value;
-        reg_read(REG_LATENCY, value);
+        probe_latency(what, value);
         if (value[31:16] != 0)
             fail($sformatf("%s: LATENCY 0x%08h has bits outside its fields", what, value));
         if (value[7:0] < 8'd2 || value[7:0] > 8'd3)
@@ -1086,6 +1120,7 @@ module hh_tb;
             end
             events_tolerated[EV_SWEEP_DONE] = exchange_count == exchange_total;
             check_events("events during the sweep", 1'b0);
+            probe_latency("workload", value);
             reg_read(REG_STATUS, value);
             if ($realtime > 10.0e6) begin
                 fail("workload sweep does not end");
@@ -1116,11 +1151,11 @@ module hh_tb;
         $display("FIGURE lost_samples %0d", value[15:0]);
         if (value !== 32'd0)
             fail($sformatf("LOST 0x%08h after the workload", value));
-        reg_read(REG_LATENCY, value);
+        probe_latency("workload", value);
         $display("FIGURE write_latency_cycles %0d", value[15:8]);
         $display("FIGURE settle_latency_cycles %0d", value[7:0]);
         check_latency("workload");
-        reg_write(REG_LATENCY, 32'd0);
+        clear_latency(32'd0);
         expect_reg(REG_LATENCY, 32'd0, "LATENCY after clearing");
 
         check_events("events after the workload");
@@ -1301,10 +1336,37 @@ module hh_tb;
         expect_reg(REG_TERM_HI, shadow_term_hi, "TERM_DATA_HI after a term read cut after the command");
         expect_reg(REG_TERM_ADDR, {19'd0, term_address(2, 1, 77)}, "TERM_ADDR does not increment");
 
-        // reads longer than 48 bits
+        // term indices 6 and 7 select no memory
+        for (int term = 0; term < 6; term++)
+            term_write(term_address(term, 0, 301), {32'hC0DE_0000 | 32'(term), 32'h5A5A_A5A0 | 32'(term)});
+        term_read_check(term_address(5, 0, 301), "term 5 ahead of terms 6 and 7");
+        for (int term = 6; term < 8; term++) begin
+            reg_write(REG_TERM_HI, 32'h0BAD_F00D);
+            shadow_term_hi = 32'h0BAD_F00D;
+            term_seek(term_address(term, 0, 301));
+            expect_reg(REG_TERM_LO, 32'd0, $sformatf("TERM_DATA_LO read of term %0d", term));
+            expect_reg(REG_TERM_HI, shadow_term_hi, $sformatf("TERM_DATA_HI after a read of term %0d", term));
+            reg_write(REG_TERM_HI, 32'hFFFF_FFFF);
+            shadow_term_hi = 32'hFFFF_FFFF;
+            reg_write(REG_TERM_LO, 32'hFFFF_FFFF);
+            expect_reg(REG_TERM_LO, 32'd0, $sformatf("TERM_DATA_LO read of term %0d after its write", term));
+            expect_reg(REG_TERM_HI, shadow_term_hi, $sformatf("TERM_DATA_HI after a write and read of term %0d", term));
+            expect_reg(REG_TERM_ADDR, {19'd0, term_address(term, 0, 301)}, $sformatf("TERM_ADDR of term %0d", term));
+        end
+        for (int term = 0; term < 6; term++)
+            term_read_check(term_address(term, 0, 301), "term kept through writes to terms 6 and 7");
+        check_events("accesses to terms 6 and 7");
+
+        // frames longer than 48 bits
         spi_frame({1'b1, REG_ID, 40'h0}, 60, bits);
         if (bits[31:0] !== ID_VALUE)
             fail($sformatf("ID 0x%08h in a 60-bit read", bits[31:0]));
+        spi_frame({1'b1, REG_ID, 40'h0}, 72, bits);
+        if (bits[31:0] !== ID_VALUE)
+            fail($sformatf("ID 0x%08h in a 72-bit read", bits[31:0]));
+        spi_frame({1'b0, REG_CONFIG, 32'h00C3_2206, 8'hFF}, 72, bits);
+        shadow_config = 32'h00C3_2206;
+        expect_reg(REG_CONFIG, shadow_config, "CONFIG after a 72-bit write");
 
         // frame started while rst_n is low
         rst_n = 1'b0;
@@ -1459,10 +1521,10 @@ module hh_tb;
             table_read_check("table after refused writes");
             term_read_check(term_spots[i], "term after refused writes");
         end
-        reg_read(REG_LATENCY, value);
+        probe_latency("memories sweep A", value);
         latency = int'(value[15:8]);
         check_latency("memories sweep A");
-        reg_write(REG_LATENCY, 32'hFFFF_FFFF);
+        clear_latency(32'hFFFF_FFFF);
         expect_reg(REG_LATENCY, 32'd0, "LATENCY cleared");
         if (correction_flags > 0)
             raise(EV_CORRECTION);
@@ -2052,6 +2114,9 @@ module hh_tb;
     end
 
     task automatic test_synthesizer();
+        logic [31:0] value;
+        int          slow_points [2] = '{2, 6};
+
         load_set("long");
         chip_reset();
         write_irq_enable(32'h0000_00FF);
@@ -2097,6 +2162,22 @@ module hh_tb;
         synth_tune_ns = 32'd300;
         synth_release_ns = 32'd100;
 
+        // ADC clock at 60 ns: the settle latency is still one set interval
+        adc_period_ps = 32'd60000;
+        clear_latency(32'd0);
+        foreach (slow_points[i]) begin
+            single_sweep(slow_points[i], slow_points[i]);
+            wait_sweep_end(200.0, "ADC clock at 60 ns");
+        end
+        adc_period_ps = 32'd20000;
+        probe_latency("ADC clock at 60 ns", value);
+        if (value[7:0] < 8'($rtoi(60.0 / clk_period)) || value[7:0] > 8'($rtoi(60.0 / clk_period) + 1))
+            fail($sformatf("worst settle latency %0d cycles with the ADC clock at 60 ns", value[7:0]));
+        if (value[15:8] < 8'd1 || value[15:8] > 8'd120)
+            fail($sformatf("worst write latency %0d cycles with the ADC clock at 60 ns", value[15:8]));
+        check_events("ADC clock at 60 ns");
+        clear_events(EVENT_MASK);
+
         // The longest dwell, because shorter ones give accumulations that normalize without rounding.
         load_set("round");
         program_set();
@@ -2106,6 +2187,173 @@ module hh_tb;
         irq_quiet = 1'b0;
         check_measured("dwell of 65520");
         check_events("dwell of 65520");
+        clear_events(EVENT_MASK);
+    endtask
+
+    // SETTLING THRESHOLDS
+    // With if_index 4 a sample x from 1 to 8191 mixes to exactly 4x - 1, -4x or 0. One sample of
+    // the period that grows by g every 16 sets then moves the I or the Q block sum by exactly 4g per
+    // block, and four neighbouring samples give +4g and -4g on both whatever the NCO offset.
+    localparam int SETTLE_BLOCKS = 6;
+
+    task automatic plan_ramp(input int point, input int receiver, input int residue, input int step,
+                             input int threshold);
+        int start;
+        start = step > 0 ? 60 : 8150;
+        for (int i = 0; i < 16; i++) begin
+            for (int r = 0; r < 4; r++)
+                case_wave[32 * point + i][14 * r +: 14] = 14'(r == receiver && i == residue ? start
+                                                                                            : 700 + 1500 * r + 40 * i);
+            ramp_wave[32 * point + i] = '0;
+        end
+        ramp_wave[32 * point + residue][14 * receiver +: 14] = 14'(step);
+        case_table[point] = {2'b01, 14'(threshold), 16'd32};
+    endtask
+
+    task automatic lanes_thresholds();
+        int steps [4] = '{1, 3, 37, -900};
+        int point;
+
+        write_config_clean({16'h0010, 8'(SETTLE_BLOCKS), 5'd0, 3'd4});
+        check_count = 0;
+        for (int i = 0; i < 1024; i++)
+            check_of[i] = -1;
+
+        // points 0 to 63 at the block difference, 64 to 127 one below it
+        for (int below = 0; below < 2; below++)
+            for (int receiver = 0; receiver < 4; receiver++)
+                for (int size = 0; size < 4; size++)
+                    for (int residue = 0; residue < 4; residue++) begin
+                        point = 64 * below + 16 * receiver + 4 * size + residue;
+                        plan_ramp(point, receiver, residue, steps[size],
+                                  4 * (steps[size] < 0 ? -steps[size] : steps[size]) - below);
+                    end
+        program_table(0, 127);
+        steady_early = 1'b1;
+
+        // threshold at the difference: each direction settles at its first comparison
+        set_range(0, 63);
+        allow(EV_CORRECTION);
+        start_sweep();
+        wait_sweep_end(1500.0, "thresholds at the block difference");
+        check_events("thresholds at the block difference");
+        clear_events(EVENT_MASK);
+
+        // one below: none settles
+        set_range(64, 127);
+        plan_sweep();
+        for (int e = 0; e < exchange_total; e++)
+            exchange_outcome[e] = OUTCOME_SETTLE;
+        raise(EV_SETTLE_LIMIT);
+        allow(EV_CORRECTION);
+        launch_sweep();
+        wait_sweep_end(1500.0, "thresholds one below the block difference");
+        for (int e = 0; e < exchange_total; e++) begin
+            realtime elapsed;
+            elapsed = exchange_fall[e] - exchange_lock[e];
+            if (elapsed < real'(16 * SETTLE_BLOCKS - 4) * adc_period()
+                || elapsed > real'(16 * SETTLE_BLOCKS + 6) * adc_period() + 12.0 * clk_period)
+                fail($sformatf("point %0d: sweep_step fell %0.1f ns after the lock, expected %0d blocks",
+                               exchange_list[e][8:0], elapsed, SETTLE_BLOCKS));
+            if (e % 5 == 0)
+                check_trace(int'(exchange_list[e][8:0]), 0, 2, "threshold one below the block difference");
+        end
+        check_events("thresholds one below the block difference");
+        clear_events(EVENT_MASK);
+        steady_early = 1'b0;
+        for (int i = 0; i < 16384; i++)
+            ramp_wave[i] = '0;
+    endtask
+
+    // BURST LENGTHS
+    // A single set on b2 in a silent dwell gives accumulations of many bit lengths. Its place in the
+    // dwell depends on which set the core takes first after the lock, which the pins fix only to a
+    // few sets, so every dwell start within BURST_SPREAD sets of the nominal one is accepted.
+    localparam int BURST_SPREAD = 6;
+
+    logic [55:0] burst_pulse [0:2];
+    logic [63:0] burst_response [0:3167];
+
+    task automatic check_burst(input int pulse, input logic [31:0] at, input string what);
+        logic [63:0] first;
+        logic [63:0] second;
+        logic [15:0] mask;
+        logic [15:0] matched;
+        int          j;
+        int          index;
+        int          line;
+        trace_seek(0, 0);
+        trace_fetch(first);
+        trace_fetch(second);
+        words_checked += 2;
+        mask = offset_mask[epoch];
+        matched = '0;
+        for (int offset = 0; offset < 16; offset++) begin
+            if (!mask[offset])
+                continue;
+            j = int'((32'(shadow_config[2:0]) * (at + 32'(offset))) % 16);
+            for (int shift = -BURST_SPREAD; shift <= BURST_SPREAD; shift++) begin
+                index = burst_offset - shift;
+                if (index < 0 || index > 31)
+                    index = 32;
+                line = ((33 * pulse + index) * 16 + j) * 2;
+                if (burst_response[line] === first && burst_response[line + 1] === second)
+                    matched[offset] = 1'b1;
+            end
+        end
+        if (matched == 0)
+            fail($sformatf("%s: trace reads 0x%016h 0x%016h, matching no dwell start within %0d sets for offsets 0x%04h",
+                           what, first, second, BURST_SPREAD, mask));
+        else
+            offset_mask[epoch] = matched;
+    endtask
+
+    task automatic lanes_bursts();
+        int offsets [8] = '{-3, -2, -1, 3, 14, 28, 29, 30};
+
+        load_set("burst");
+        $readmemh("tests/cases/burst_pulse.hex", burst_pulse);
+        $readmemh("tests/cases/burst_response.hex", burst_response);
+        program_set();
+        check_of[case_checks[0][9:0]] = -1;
+        set_range(0, 0);
+        steady_early = 1'b1;
+        burst_armed = 1'b1;
+        for (int pulse = 0; pulse < 3; pulse++)
+            foreach (offsets[o]) begin
+                adc_burst = burst_pulse[pulse];
+                burst_offset = offsets[o];
+                start_sweep();
+                wait_sweep_end(100.0, "burst");
+                check_burst(pulse, adc_burst_index, $sformatf("pulse %0d at offset %0d", pulse, burst_offset));
+            end
+        burst_armed = 1'b0;
+        steady_early = 1'b0;
+        adc_burst = '0;
+        check_events("bursts");
+        clear_events(EVENT_MASK);
+
+        // a reciprocal whose first estimate falls one short
+        single_sweep(1, 1);
+        wait_sweep_end(100.0, "reciprocal raised by its remainder");
+        check_events("reciprocal raised by its remainder");
+        clear_events(EVENT_MASK);
+    endtask
+
+    // LANE TEST
+    task automatic test_lanes();
+        chip_reset();
+        write_irq_enable(32'h0001_03FF);
+        lanes_thresholds();
+        lanes_bursts();
+
+        // rounding carry in the lane normalizer
+        load_set("carry");
+        program_set();
+        start_sweep();
+        wait_sweep_end(1000.0, "dwell of 19968");
+        check_measured("dwell of 19968");
+        check_events("dwell of 19968");
         clear_events(EVENT_MASK);
     endtask
 
@@ -2135,6 +2383,8 @@ module hh_tb;
             term_known[i] = 1'b0;
         for (int i = 0; i < 2048; i++)
             slot_kind[i] = SLOT_UNKNOWN;
+        for (int i = 0; i < 16384; i++)
+            ramp_wave[i] = '0;
         offset_mask[0] = 16'hFFFF;
         note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period));
 
@@ -2145,6 +2395,7 @@ module hh_tb;
             "resets":      test_resets();
             "errors":      test_errors();
             "synthesizer": test_synthesizer();
+            "lanes":       test_lanes();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
 
