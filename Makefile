@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/hammerhead.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci model-test cases cases-check bench mutants early check-floorplan check-floorplan-bad scan-sim scan-sim-bad four-state four-state-bad signoff
+.PHONY: ci model-test cases cases-check bench mutants verify early check-floorplan check-floorplan-bad scan-sim scan-sim-bad four-state four-state-bad signoff
 
 # MODEL
 model-test:
@@ -23,6 +23,9 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+verify:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/verify
 
 # PLACED DESIGN
 early: $(RESULTS)/3_place.odb
@@ -51,7 +54,7 @@ four-state-bad:
 	tests/four_state/four_state_bad.sh
 
 # CI
-ci: model-test cases-check bench four-state place early check-floorplan check-floorplan-bad
+ci: model-test cases-check verify four-state place early check-floorplan check-floorplan-bad
 
 # SIGN-OFF
 signoff:

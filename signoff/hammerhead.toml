@@ -146,6 +146,18 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted at placement, and the chain ends drive scan_out"
 
+# MUTANTS
+# Both wrappers hold one kind of kit cell whose behaviour shows only in the test modes: the delay lines are gated off
+# and the group and test clock muxes select their functional input while test_mode and scan_en are low. The scan
+# shift simulation exercises them on the netlist, with the delays the cells give there.
+[[mutants.keep]]
+module = "hh_delay_line"
+reason = "its delays are its function, and it clocks only the shift groups"
+
+[[mutants.keep]]
+module = "hh_clock_mux"
+reason = "one kit mux cell whose select moves only with the test pins"
+
 # POWER
 [power]
 workload = "test=workload"
