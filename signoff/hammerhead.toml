@@ -2,10 +2,15 @@ include = "signoff/hammerhead.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results folder and final stage; -D moves them to another build or an earlier stage.
+[vars]
+results = "build/hammerhead/results"
+final = "6_final"
+
 [files]
-synth = "build/hammerhead/synth/hammerhead.v"
-odb = "build/hammerhead/final/hammerhead.odb"
-gds = "build/hammerhead/final/hammerhead.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/$final.gds"
 
 # CORNERS
 # The kit's corners bring the standard cells only, so each adds the pad library of its own supply and temperature.
