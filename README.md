@@ -21,7 +21,7 @@ Figures come from the commits and runs named in each row; the runs are recorded 
 | Scan chains | six, equal within one flop | 1,273 or 1,274 flops | place-stitch | 0febdee |
 | Bench | every run passes | 7 of 7 runs pass | `make bench` | 2e0a5ba |
 | Coverage | 90% of lines and of branches | 100% of lines, 98.99% of branches | `signoff --only coverage` | 2e0a5ba |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 17 of 20 in control (85%) | `make mutants` | the commit that adds this table |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 17 of 20 in control (85%) | `make mutants` | 9b44bde |
 | Setup and hold in func, shift and capture, slow and fast | no negative slack | not run (no routed database yet) | | |
 | Static IR drop, func and shift | 1.6% at the workload's power (2% at 1.25 times peak) | not run | | |
 | Hold buffers | under 8% of cell area | not run | | |
