@@ -515,7 +515,7 @@ module hh_correct (
             ev_correction_flag <= 1'b0;
         end else begin
             trace_write <= flag_write | finish;
-            ev_correction_flag <= flag_write | (finish & (zero_reference | overflow(b1.exponent) | overflow(normal_exponent)));
+            ev_correction_flag <= finish & (zero_reference | overflow(b1.exponent) | overflow(normal_exponent));
         end
     end
 
