@@ -50,13 +50,15 @@ Open:
 
 Required tools, all on the PATH: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off), `yosys` with `read_slang`, `verilator`, `openroad`, `python3`, `jq` and `make`, and the IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`. The flow runs OpenROAD-flow-scripts from `$FLOW_HOME`.
 
-The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests and the case check, `signoff run --only lock,design,bench`, the flow through detailed placement, `signoff run --early` on the placed database, the floorplan check and its bad-input test.
+The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests and the case check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME it took 24.5 minutes on 8 threads (commit 70f7fd2).
 
 | Command | What it does |
 |---|---|
 | `make model-test` | reference model self-tests |
 | `make cases` / `make cases-check` | regenerate, or compare, the testbench data in `tests/cases/` |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make verify` | the same with coverage and mutants |
+| `make four-state`, `make scan-sim` | the four-state reset check, and the scan shift simulation on the final netlist |
 | `make synth floorplan place` | the flow, into `build/hammerhead` (`BUILD_DIR`, `FLOW_THREADS`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
