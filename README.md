@@ -14,14 +14,14 @@ Figures come from the commits and runs named in each row; the runs are recorded 
 | Utilization at floorplan, scan flops in | 53% | 53.04% | place-stitch, `make check-floorplan` | 0febdee |
 | Core and die | core-limited, square | core 2,484.5 um, die 3,185 um, keep-out 497 um | place-stitch | 0febdee |
 | Placed func WNS, slow corner, scan flops, clock gates, 5% OCV, 0.3 ns uncertainty | at least -0.49 ns | 0.00 ns (worst slack +0.03 ns), TNS 0.00 | place-stitch | 0febdee |
-| Lost samples, every receiver at 50 MS/s | 0 | 0 | bench test=workload | 2e0a5ba |
-| Write latency, dwell end to trace write | at most 120 cycles | 100 | bench test=workload | 2e0a5ba |
-| Settle latency, block end to first dwell sample | at most 8 cycles | 3 | bench test=workload | 2e0a5ba |
+| Lost samples, every receiver at 50 MS/s | 0 | 0 | verify, test=workload | 9b69669 |
+| Write latency, dwell end to trace write | at most 120 cycles | 100 | verify, test=workload | 9b69669 |
+| Settle latency, block end to first dwell sample | at most 8 cycles | 3 | verify, test=workload | 9b69669 |
 | Shift groups | a third of the flops within one, none above 40% | 2,547 / 2,547 / 2,547 (33.3% each) | place-stitch, `make check-floorplan` | 0febdee |
 | Scan chains | six, equal within one flop | 1,273 or 1,274 flops | place-stitch | 0febdee |
-| Bench | every run passes | 7 of 7 runs pass | `make bench` | 2e0a5ba |
-| Coverage | 90% of lines and of branches | 100% of lines, 98.99% of branches | `signoff --only coverage` | 2e0a5ba |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 17 of 20 in control (85%) | `make mutants` | 9b44bde |
+| Bench | every run passes | 7 of 7 runs pass | verify | 9b69669 |
+| Coverage | 90% of lines and of branches | 100% of lines, 98.99% of branches | verify, `runs/mutants.rst` | 9b69669 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 17 of 20 in control (85%) | verify, `runs/mutants.rst` | 9b69669 |
 | Setup and hold in func, shift and capture, slow and fast | no negative slack | not run (no routed database yet) | | |
 | Static IR drop, func and shift | 1.6% at the workload's power (2% at 1.25 times peak) | not run | | |
 | Hold buffers | under 8% of cell area | not run | | |
@@ -42,13 +42,15 @@ Open:
 
 - Clock tree, routing, fill, seal ring and GDS, and with them every `signoff` check that needs the routed design (timing in the three modes at slow and fast, layout, power and IR, DRC and LVS). `signoff/pending` lists only what has been run and failed, which is nothing yet, because the whole run has not been made.
 - Shift-mode STA of the delay-line offsets (R9) and hold in shift, the scan shift simulation on the final netlist (it has run on the placed netlist only), shift IR from the shift simulation's activity, hold-buffer area and port-register skew.
-- Four mutants survive in the all draw and three in control; each is explained in the testbench's notes and none can be seen at the pins under the specification. `hh_delay_line` and `hh_clock_mux` are kept out of the mutant draw, with the reason in `signoff/hammerhead.toml`.
+- Four mutants survive in the all draw and three in control; `runs/mutants.rst` explains each, and none can be seen at the pins under the specification. `hh_delay_line` and `hh_clock_mux` are kept out of the mutant draw, with the reason in `signoff/hammerhead.toml`.
+- The bench accepts `correction_flag` when a direction is written with the settling or lost-lock code, where the specification raises it only for the zero-reference and overflow codes; the RTL follows the specification, but the check is looser than it should be.
+- The floorplan check counts every flop at the area of `sg13g2_sdfrbp_1`, the larger of the kit's scan flops, as the flow's core sizing does, so its utilization figure is slightly conservative.
 - The cell count is 1.66 times the planned 31,000, mainly the correction engine's four 28x28 multipliers.
 - RTL freeze has not been declared.
 
 ## Using the repository
 
-Required tools, all on the PATH: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off), `yosys` with `read_slang`, `verilator`, `openroad`, `python3`, `jq` and `make`, and the IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`. The flow runs OpenROAD-flow-scripts from `$FLOW_HOME`.
+Required tools, all on the PATH: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off), `yosys` with `read_slang`, `verilator`, `openroad`, `python3`, `iverilog`, `jq` and `make`, and the IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`. The flow runs OpenROAD-flow-scripts from `$FLOW_HOME`.
 
 The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests and the case check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME it took 24.5 minutes on 8 threads (commit 70f7fd2).
 
