@@ -82,3 +82,9 @@ Stitched chains
 ---------------
 
 Run ``place-stitch`` repeats placement from the same synthesis and floorplan with the scan stitching of ``flow/scripts/scan_stitch.tcl`` after global placement (commit 0febdee). The groups came out at 2,547 flops each (33.3%) and the six chains at 1,273 or 1,274 flops, with the 28 ADC capture flops at the head of chain 1 and the SPI output flop at the head of chain 5. Once stitched, the scan outputs were unconstrained in ``func``, which the placed-design check reported (``FAIL unconstrained endpoints: 6 unconstrained``); ``constraints/func.sdc`` now bounds them like the other level outputs (481870f). After that the placed-design checks, ``scripts/check_floorplan.py`` with the chain definitions (``CHECK PASS``, utilization 53.04%) and ``signoff run --early`` (``SIGNOFF PARTIAL``, lock, constrained, sdc and exceptions passing) all pass. Timing is unchanged: ``wns max 0.00``, ``tns max 0.00``, ``worst slack max 0.03``.
+
+The scan shift simulation (``tests/scan/scan_shift.sh``) ran on the netlist written from that placed database, with fill, corner, pad filler and bond-pad cells left out, and the chain definitions it wrote::
+
+    SCAN SHIFT PASS: 6 chains of 1274 flops at most, 11702190 flop states and 1554 scan_out bits checked
+
+It has not yet run on a final netlist, since there is no routed database.
