@@ -1,9 +1,17 @@
 # CLOCK TREE
 # The kit's Liberty allows a fanout of 8, on clock nets too, so no leaf buffer
-# drives more than 8 sinks and long branches are buffered every 100 um.
+# drives more than 8 sinks. Branches that the builder routes around the SRAM
+# rows came out later than buffers that legalization moves off a macro, so the
+# tree is built without obstruction avoidance. clock_balance.tcl pads the
+# branches afterwards, in place of the builder's dummy loads.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_ARGS = -sink_clustering_enable \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -no_obstruction_aware -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 
 # The tree step repairs nothing itself. post_cts.tcl reads the func constraints
@@ -12,3 +20,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 0.04
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
+
+# DETAILED ROUTE
+# Only plain fill cells are used, since the kit's decap cells break Metal1
+# spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,11 +1,11 @@
 # The tree builder balances each clock net on its own: every group mux and
 # every clock gate starts a new tree, and the branches that detour around the
-# SRAM rows come out up to 1.5 ns late. These procedures time the built tree in
-# capture mode, where one clock reaches every register, and pad each early
-# branch with buffers at the highest point where the whole branch is early.
-# Padding goes below the group muxes, so the shift offsets keep their delay
-# lines, and above the ADC and SPI test muxes, so func timing of those two
-# domains is left as built.
+# SRAM rows come out up to 1.5 ns late. These procedures time the built tree
+# and pad each early branch with buffers at the highest point where the whole
+# branch is early. The core clock is timed in capture mode, where it reaches
+# every register. Its padding goes below the group muxes, so the shift offsets
+# keep their delay lines, and above the ADC and SPI test muxes, whose own trees
+# are balanced in func mode.
 
 namespace eval clock_balance {
   variable step 0.1
@@ -49,11 +49,9 @@ proc clock_balance::next_net { iterm } {
   return ""
 }
 
+# SRAM clock pins are left out, since they sit ahead of the leaves on purpose.
 proc clock_balance::is_register_clock { iterm } {
   set master [[$iterm getInst] getMaster]
-  if { [$master isBlock] } {
-    return 1
-  }
   return [expr { [string match sg13g2_*df* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK" }]
 }
 
@@ -106,6 +104,38 @@ proc clock_balance::add_buffer { master input_net location } {
   return $output_net
 }
 
+# Splits the loads of a clock net over new buffers of at most 8 loads each,
+# in order along x.
+proc clock_balance::split_fanout { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if { [llength $loads] <= 8 } {
+    return 0
+  }
+  set master [[[[driver $net] getInst] getMaster] getName]
+  if { ![string match sg13g2_buf_* $master] } {
+    set master sg13g2_buf_8
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for { set first 0 } { $first < [llength $loads] } { incr first 8 } {
+    set group [lrange $loads $first [expr { $first + 7 }]]
+    set x [expr { round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]) }]
+    set y [expr { round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]) }]
+    set output_net [add_buffer $master $net [list $x $y]]
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+  }
+  return 1
+}
+
 # Delays the children of a net so that each reaches the net's latest arrival
 # plus the extra shift. Children that need the same number of buffers share
 # one tap of a buffer ladder placed at the driver.
@@ -147,10 +177,12 @@ proc clock_balance::pad { net shift } {
   }
 }
 
-proc clock_balance::run { roots } {
+# Pads every root's tree to the latest leaf of all of them, with test_mode
+# held at the given value.
+proc clock_balance::run { roots test_mode } {
   variable latest
   array unset latest
-  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis $test_mode [get_ports test_mode]
   set target -1e9
   foreach root $roots {
     set target [expr { max($target, [measure $root]) }]

@@ -1,0 +1,47 @@
+CTS_INPUTS = $(FLOW_DIR)/config_route.mk constraints/func.sdc \
+  $(addprefix $(FLOW_DIR)/scripts/,pre_cts.tcl clock_balance.tcl post_cts.tcl)
+GRT_INPUTS = $(addprefix $(FLOW_DIR)/scripts/,global_route.tcl route_layers.tcl)
+KLAYOUT_PDK = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEAL_RING = $(BUILD_PATH)/objects/sealring.gds
+
+.PHONY: cts grt route final gds
+
+cts: $(RESULTS)/4_cts.odb
+
+grt: $(RESULTS)/5_1_grt.odb
+
+route: $(RESULTS)/5_route.odb
+
+final: $(RESULTS)/6_final.odb
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_INPUTS)
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# SEAL RING AND FILL
+# The kit's seal ring spans the die area of the final DEF.
+$(SEAL_RING): $(RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	$(KLAYOUT_PDK) klayout -n sg13g2 -zz \
+	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  $$(awk '/^UNITS/ { units = $$4 } /^DIEAREA/ { print "-rd width=" $$7 / units, "-rd height=" $$8 / units; exit }' \
+	    $(RESULTS)/6_final.def) -rd output=$@
+
+# The stream of the database goes to 6_1_merged.gds. Seal ring and fill are
+# added to its top cell as shapes, so the layout keeps exactly the database's
+# cells.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(SEAL_RING) $(FLOW_DIR)/scripts/fill.py
+	$(ORFS) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	$(KLAYOUT_PDK) klayout -n sg13g2 -zz -r $(FLOW_DIR)/scripts/fill.py \
+	  -rd input=$(RESULTS)/6_1_merged.gds -rd def_file=$(RESULTS)/6_final.def \
+	  -rd seal_ring=$(SEAL_RING) -rd output=$@ 2>&1 | tee $(BUILD_PATH)/logs/6_2_fill.log

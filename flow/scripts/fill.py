@@ -1,0 +1,163 @@
+import re
+
+import pya
+
+# LAYERS
+ACTIV, GATPOLY, CONT, NWELL, TRANS = (1, 0), (5, 0), (6, 0), (31, 0), (26, 0)
+EDGE_SEAL = (39, 0)
+NO_METAL_FILL = (160, 0)
+FILLER, NO_FILL = 22, 23
+
+# Tile size, tile pitch and clearance to drawn shapes, in um, and whether the
+# layer is filled over the SRAMs. Metal tiles come in two sizes, the small ones
+# taking the gaps that the large ones leave. The SRAMs use Metal1 to Metal4
+# inside, so only Metal5 and the top metals are filled over them.
+METALS = {
+    "Metal1": (8, [(4.0, 5.0), (1.0, 2.0)], 0.42, False),
+    "Metal2": (10, [(4.0, 5.0), (1.0, 2.5)], 1.0, False),
+    "Metal3": (30, [(4.0, 5.0), (1.0, 2.5)], 1.0, False),
+    "Metal4": (50, [(4.0, 5.0), (1.0, 2.5)], 1.0, False),
+    "Metal5": (67, [(4.0, 5.0), (1.0, 2.5)], 1.0, True),
+    "TopMetal1": (126, [(6.0, 9.05)], 3.05, True),
+    "TopMetal2": (134, [(6.0, 9.05)], 3.05, True),
+}
+
+# Filler cells leave Metal1 free between the rails of a row, where a row of
+# 2.0 um tiles fits with the rule clearance of 0.42 um. This row follows the
+# large tiles.
+ROW_TILE = (2.0, 2.6, 3.78)
+
+# GatPoly fill covers each Activ tile with an end cap of 0.2 um and keeps the
+# 0.8 um fill spacing, so the two share one grid.
+ACTIV_TILE = (3.4, 4.6)
+GATPOLY_CAP = 0.2
+
+layout = pya.Layout()
+layout.read(input)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+# Macros and pads are kept clear of fill as a whole, so their contents are
+# never read. That leaves the standard cells and the routing.
+block_cells = [
+    instance.cell_index
+    for instance in top.each_inst()
+    if instance.cell.bbox().width() > um(50)
+]
+
+
+def flat(layer, datatype=0):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return pya.Region()
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_cells(block_cells)
+    return pya.Region(shapes)
+
+
+def tiles(area, layer, size, pitch, pitch_y=None, origin=(0, 0)):
+    """Square tiles on a grid, each wholly inside the area."""
+    pitch_y = pitch_y or pitch
+    tile = layout.create_cell("FILL_TILE")
+    tile_index = tile.cell_index()
+    tile.shapes(layer).insert(pya.Box(0, 0, um(size), um(size)))
+    holder = layout.create_cell("FILL_HOLDER")
+    holder.fill_region(
+        area, tile_index, pya.Box(0, 0, um(size), um(size)),
+        pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch_y)), pya.Point(*origin))
+    # Flattening removes the tile cell too, unless no tile was placed.
+    holder.flatten(True)
+    placed = pya.Region(holder.shapes(layer))
+    layout.delete_cell(holder.cell_index())
+    if layout.is_valid_cell_index(tile_index):
+        layout.delete_cell(tile_index)
+    return placed
+
+
+def density(region, boundary):
+    return 100.0 * (region & boundary).area() / boundary.area()
+
+
+# SEAL RING
+seal = pya.Layout()
+seal.read(seal_ring)
+for index in seal.layer_indexes():
+    shapes = pya.Region(seal.top_cell().begin_shapes_rec(index))
+    top.shapes(layout.layer(seal.get_info(index))).insert(shapes)
+
+inside = flat(*EDGE_SEAL).holes()
+
+# The keep-out is the database's hard placement blockage. The rows start at
+# the lowest row origin.
+keepout_region = pya.Region()
+row_y = None
+with open(def_file) as stream:
+    units = 1000
+    for line in stream:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        found = re.match(r"\s*- PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+        if found:
+            x1, y1, x2, y2 = (um(int(value) / units) for value in found.groups())
+            keepout_region.insert(pya.Box(x1, y1, x2, y2))
+        if line.startswith("ROW "):
+            y = um(int(line.split()[4]) / units)
+            row_y = y if row_y is None else min(row_y, y)
+
+# Fill stays out of the keep-out, which the analog group takes at chip
+# assembly, and out of macros and pads, whose layout brings its own density.
+pads = pya.Region()
+srams = pya.Region()
+cells = pya.Region()
+for instance in top.each_inst():
+    cells.insert(instance.bbox())
+    if instance.cell_index in block_cells:
+        if instance.cell.name.startswith("RM_IHPSG13"):
+            srams.insert(instance.bbox())
+        else:
+            pads.insert(instance.bbox())
+cells.merge()
+no_metal = flat(*TRANS).sized(um(1.0)) + flat(*NO_METAL_FILL) + keepout_region + pads.sized(um(1.0))
+
+# METAL FILL
+for name, (layer, sizes, clearance, over_srams) in METALS.items():
+    drawn = flat(layer) + flat(layer, 2)
+    area = inside - drawn.sized(um(clearance)) - flat(layer, NO_FILL) - no_metal
+    if not over_srams:
+        area -= srams.sized(um(clearance))
+    area.merge()
+    before = density(drawn, inside)
+    fill = pya.Region()
+    filler = layout.layer(layer, FILLER)
+    for index, (size, pitch) in enumerate(sizes):
+        placed = tiles(area, filler, size, pitch)
+        fill += placed
+        area -= placed.sized(um(pitch - size))
+        if name == "Metal1" and index == 0:
+            size, pitch, pitch_y = ROW_TILE
+            placed = tiles(area, filler, size, pitch, pitch_y, (0, row_y + um((pitch_y - size) / 2)))
+            fill += placed
+            area -= placed.sized(um(clearance))
+    top.shapes(filler).insert(fill)
+    print(f"{name}: {before:.1f}% drawn outside macros and pads, {density(drawn + fill, inside):.1f}% with {fill.count()} fill tiles")
+
+# ACTIV AND GATPOLY FILL
+# No device layer may lie over a cell, so this fill keeps clear of every cell
+# outline, which also keeps it clear of every drawn device and well. Activ and
+# GatPoly fill do cover the keep-out, since without it the 800 um windows
+# around the keep-out fall below 25% Activ. The analog group's layout takes
+# their place at chip assembly.
+area = inside - cells.sized(um(1.5)) - flat(ACTIV[0], NO_FILL) - flat(GATPOLY[0], NO_FILL)
+area.merge()
+activ = tiles(area, layout.layer(ACTIV[0], FILLER), *ACTIV_TILE)
+gatpoly = activ.sized(um(GATPOLY_CAP))
+top.shapes(layout.layer(ACTIV[0], FILLER)).insert(activ)
+top.shapes(layout.layer(GATPOLY[0], FILLER)).insert(gatpoly)
+print(f"Activ and GatPoly: {activ.count()} fill tiles, {density(activ, inside):.1f}% and {density(gatpoly, inside):.1f}% of the die")
+
+layout.write(output)

@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK FANOUT
+# The builder leaves a few small gated trees with one root buffer that drives
+# 16 or 32 registers, over the fanout limit of 8.
+set clock_nets [lmap net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } continue
+  set net
+}]
+foreach net $clock_nets {
+  if { [clock_balance::split_fanout $net] } {
+    puts "Clock net [$net getName] split to a fanout of 8"
+  }
+}
+
+# CLOCK BALANCE
+# Each pass pads against the latest leaf of the pass before, and the new
+# buffers are legalized before the next pass times them. The ADC and SPI trees
+# are balanced first, since the core clock reaches them in capture mode.
+set group_roots {}
+foreach group {0 1 2} {
+  set mux [$block findInst u_clock_reset.u_group_mux$group.u_cell]
+  lappend group_roots [[$mux findITerm X] getNet]
+}
+set test_roots {}
+foreach domain {adc spi} {
+  set mux [$block findInst u_clock_reset.u_${domain}_clock_mux.u_cell]
+  lappend test_roots [[$mux findITerm X] getNet]
+}
+set clock_balance::step 0.16
+proc balance_pass { test_roots group_roots } {
+  foreach root $test_roots {
+    clock_balance::run [list $root] 0
+  }
+  set target [clock_balance::run $group_roots 1]
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "Clock balance: latest leaf %.3f ns, %d buffers" $target $clock_balance::inserted]
+}
+
+balance_pass $test_roots $group_roots
+balance_pass $test_roots $group_roots
+
+# SRAM CLOCK PINS
+# Each SRAM goes onto a net of its own group's tree, 0.4 to 1.0 ns ahead of
+# the leaves. The early clock gives the 7.45 ns read back some of the wire
+# delay to its capture row, and it takes up part of the SRAM's hold time of
+# about 1 ns on its inputs, whose setup has room to spare. Only nets that
+# buffers drive are taken, so no SRAM sits behind a clock gate, and a net
+# keeps to the fanout limit of 8. Two more balance passes then make up for the
+# SRAM loads, which the balance leaves out.
+proc tree_nets { net } {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]] } {
+      lappend nets {*}[tree_nets [[[$iterm getInst] findITerm X] getNet]]
+    }
+  }
+  return $nets
+}
+
+set_case_analysis 1 [get_ports test_mode]
+set leaf_arrival -1e9
+foreach root $group_roots {
+  set leaf_arrival [expr { max($leaf_arrival, [clock_balance::measure $root]) }]
+}
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst clock_net]
+  if { $property eq "NULL" } {
+    continue
+  }
+  set clock_pin [$inst findITerm A_CLK]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach net [tree_nets [$block findNet [$property getValue]]] {
+    set source [clock_balance::driver $net]
+    set loads [expr { [llength [$net getITerms]] - 1 }]
+    if { $loads >= 8 || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]] } {
+      continue
+    }
+    set lead [expr { $leaf_arrival - [clock_balance::arrival $source] }]
+    if { $lead < 0.4 || $lead > 1.0 } {
+      continue
+    }
+    lassign [$source getAvgXY] found source_x source_y
+    set distance [expr { abs($source_x - $pin_x) + abs($source_y - $pin_y) }]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 910 "No clock net of [$property getValue] can take [$inst getName]/A_CLK."
+  }
+  $clock_pin connect $best
+  puts [format "SRAM clock [$inst getName]/A_CLK on [$best getName], %.0f um from its driver" \
+    [ord::dbu_to_microns $best_distance]]
+}
+set_case_analysis 0 [get_ports test_mode]
+
+balance_pass $test_roots $group_roots
+balance_pass $test_roots $group_roots
+
+# TIMING REPAIR
+# The func constraints are read again on the finished tree, so that port
+# budgets count from its real latency.
+set ::clock_tree_built 1
+read_sdc $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair skips nets under case analysis, which left scan_en driving all 7,600
+# scan flops from its pad. The test pins are freed for one repair_design, so
+# that their nets get buffer trees, and then held again as in the SDC.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing_helper
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# SUMMARY
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isCore] } {
+    continue
+  }
+  set area [expr { [$master getWidth] * [$master getHeight] / 1e6 }]
+  set cell_area [expr { $cell_area + $area }]
+  if { [string match hold* [$inst getName]] } {
+    set hold_area [expr { $hold_area + $area }]
+    incr hold_count
+  }
+}
+puts [format "Hold buffers: %d, %.0f um2, %.2f%% of %.0f um2 cell area" \
+  $hold_count $hold_area [expr { 100 * $hold_area / $cell_area }] $cell_area]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "Corner %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
+    [expr { 1e9 * [sta::worst_slack_scene $scene max] }] \
+    [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
+    [expr { 1e9 * [sta::worst_slack_scene $scene min] }]]
+}
+report_clock_skew -scenes slow
+report_clock_skew -scenes fast
