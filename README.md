@@ -40,7 +40,7 @@ Closed:
 
 Open:
 
-- Clock tree, routing, fill, seal ring and GDS, and with them every `signoff` check that needs the routed design (timing in the three modes at slow and fast, layout, power and IR, DRC and LVS). `signoff/pending` lists only what has been run and failed, which is nothing yet, because the whole run has not been made.
+- Clock tree, routing, fill, seal ring and GDS, and with them every `signoff` check that needs the routed design. A first trial of the clock tree and global route (`runs/first_global_route.rst`, stage settings in `flow/config_route.mk`, not yet part of the flow) routes globally with no overflow but leaves 2.64 ns of `clk` skew and a WNS of -2.17 ns. The open checks are timing in the three modes at slow and fast, layout, power and IR, DRC and LVS. `signoff/pending` lists only what has been run and failed, which is nothing yet, because the whole run has not been made.
 - Shift-mode STA of the delay-line offsets (R9) and hold in shift, the scan shift simulation on the final netlist (it has run on the placed netlist only), shift IR from the shift simulation's activity, hold-buffer area and port-register skew.
 - Four mutants survive in the all draw and three in control; `runs/mutants.rst` explains each, and none can be seen at the pins under the specification. `hh_delay_line` and `hh_clock_mux` are kept out of the mutant draw, with the reason in `signoff/hammerhead.toml`.
 - The bench accepts `correction_flag` when a direction is written with the settling or lost-lock code, where the specification raises it only for the zero-reference and overflow codes; the RTL follows the specification, but the check is looser than it should be.
