@@ -81,3 +81,9 @@ max = 120
 [[goal]]
 figure = "bench_settle_latency_cycles" # FIGURE settle_latency_cycles, block end to first dwell sample
 max = 8
+
+# OUTLINE
+# Set at RTL freeze from 53% starting utilization: core 2,486 um and die 3,186 um on a side.
+[[goal]]
+figure = "die_area_um2"
+max = 10150596
