@@ -173,8 +173,59 @@ module hh_tb;
     int         exchange_count = 0;
     int         exchange_current = -1;
     int         steps_at_start;
+    int         exchange_lock_edge [0:1023];   // core_edge at the last lock rise of each exchange
+    int         exchange_fall_edge [0:1023];   // core_edge at each step fall
 
     bit irq_quiet = 1'b0;   // irq must stay low
+
+    // BENCH-SIDE FIGURES: STATE
+    // The monitors that fill these are under BENCH-SIDE FIGURES below, with what they watch and why.
+    localparam int ARRIVALS          = 1 << 17;   // arrival records kept, more than the longest dwell
+    localparam int POP_AFTER_ARRIVAL = 3;         // clk edges from a set's arrival to the edge ending its pop cycle
+    localparam int LOCK_SEEN         = 3;         // clk edges from a sweep_lock change to the edge it acts on
+    localparam int IRQ_AFTER_WRITE   = 2;         // clk edges from a trace write to the irq rise of sweep_done
+    localparam int FIFO_SETS         = 16;        // sets that the sample FIFOs hold (plan)
+    localparam int RESET_MARGIN      = 64;        // arrivals after a reset before the pop model is trusted
+    localparam int FAST_MARGIN       = 1024;      // arrivals after two came less than two cycles apart
+
+    int      core_edge = 0;                 // clk rises so far
+    realtime core_edge_time = -1.0;
+    int      arrival_count = 0;             // adc_clk rises so far
+    int      arrival_edge [ARRIVALS];       // core_edge at each, by arrival_count modulo ARRIVALS
+    bit      arrival_tie [ARRIVALS];        // a clk rise at the same instant, so one cycle either way
+    realtime arrival_time = -1.0;
+    int      model_from = 0;                // first arrival that the pop model holds for
+    int      model_queue [$];               // modelled pop edges of the sets still in the FIFOs
+    int      model_last_pop = -1000;
+    int      model_lost = 0;                // sets that found the modelled FIFOs full, since LOST was cleared
+    int      model_peak = 0;                // most sets the modelled FIFOs held
+    int      lock_rise_edge = 0;
+    int      lock_fall_edge = 0;
+    int      irq_rise_edge = -1;
+    int      irq_rises = 0;
+    bit      irq_times_write = 1'b0;        // only sweep_done can raise irq, so its rise times the last write
+
+    int      bench_settle_worst = 0;        // since LATENCY was cleared
+    int      bench_settle_dwells = 0;       // dwells whose settle latency the pins gave
+    bit      bench_settle_whole = 1'b1;     // and no dwell began that they could not give
+    int      bench_write_worst = 0;
+    int      bench_write_timed = 0;         // dwell ends whose trace write the pins timed
+    int      bench_write_ends = 0;          // dwell ends that LATENCY times
+    int      bench_untimed = 0;             // normal exchanges whose dwell the pins could not follow
+    int      bench_dwells_total = 0;        // dwells followed in the whole run
+    int      bench_writes_total = 0;        // trace writes timed in the whole run
+
+    // CORRECTION FLAG
+    // EVENTS bit 9 is set exactly when a word with flag code 1 or 2 was written since the bit was cleared.
+    // Slots written since then are kept until the bench has read them, and read back when it must decide.
+    int flag_slots [$];        // trace slots written in this window and not yet read
+    int flag_due [$];          // slots written with a word that the case set gives as code 1 or 2
+    int flag_maybe [$];        // slots that a stopped direction may have written
+    bit flag_written = 1'b0;   // a word of this window read back with code 1 or 2
+    bit flag_possible = 1'b0;  // a maybe-written slot reads code 1 or 2
+    int flag_reads = 0;        // trace words read back to decide
+    realtime slot_written_time [0:2047];
+    bit      zero_reference_forced [0:1023];   // by {direction, point}: ET written as zero, so G is zero
 
     // REGISTER PATTERNS
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h5555_5555, 32'hAAAA_AAAA, 32'h0000_0001};
@@ -308,6 +359,15 @@ module hh_tb;
     task automatic reg_write(input logic [6:0] address, input logic [31:0] data, input bit quick_end = 1'b0);
         logic [47:0] ignored;
         spi_frame({1'b0, address, data, 8'h00}, 40, ignored, quick_end);
+        // what the bench-side figures follow of the write
+        if (address == REG_COMMAND && data[3])
+            model_disturb(RESET_MARGIN);
+        if (address == REG_LATENCY)
+            clear_latency_figures();
+        if (address == REG_LOST)
+            model_lost = 0;
+        if (address == REG_EVENTS && data[EV_CORRECTION])
+            clear_flag_window();
     endtask
 
     task automatic reg_read(input logic [6:0] address, output logic [31:0] data);
@@ -384,6 +444,26 @@ module hh_tb;
         sweep_running = 1'b0;
         sweep_cut = 1'b0;
         latency_floor = '0;
+        clear_latency_figures();
+        model_lost = 0;
+        clear_flag_window();
+    endtask
+
+    task automatic clear_latency_figures();
+        bench_settle_worst = 0;
+        bench_settle_dwells = 0;
+        bench_settle_whole = 1'b1;
+        bench_write_worst = 0;
+        bench_write_timed = 0;
+        bench_write_ends = 0;
+    endtask
+
+    task automatic clear_flag_window();
+        flag_slots.delete();
+        flag_due.delete();
+        flag_maybe.delete();
+        flag_written = 1'b0;
+        flag_possible = 1'b0;
     endtask
 
     task automatic raise(input int event_bit);
@@ -399,6 +479,7 @@ module hh_tb;
     task automatic check_events(input string what, input bit quiet = 1'b1);
         logic [31:0] value;
         logic [31:0] permitted;
+        expect_correction_flag();
         reg_read(REG_EVENTS, value);
         permitted = events_allowed | events_tolerated;
         if ((value & events_expected) != events_expected)
@@ -506,7 +587,15 @@ module hh_tb;
         else begin
             term_word[address] = word;
             term_known[address] = 1'b1;
+            if (address[12:10] == 3'd5)
+                zero_reference_forced[address[9:0]] = 1'b0;
         end
+    endtask
+
+    // A zero ET makes G zero, so the direction writes the zero-reference code whatever its other terms are.
+    task automatic force_zero_reference(input int direction, input int point);
+        term_write(term_address(5, direction, point), 64'd0);
+        zero_reference_forced[{1'(direction), 9'(point)}] = 1'b1;
     endtask
 
     task automatic term_read_check(input logic [12:0] address, input string what);
@@ -598,7 +687,52 @@ module hh_tb;
     int          slot_epoch [0:2047];
 
     int words_checked = 0;
-    int correction_flags = 0;   // checked words that carry flag code 1 or 2
+
+    function automatic bit is_correction_flag(input logic [63:0] word);
+        return word[7:0] == 8'h80 && (word[63:36] == 28'd1 || word[63:36] == 28'd2);
+    endfunction
+
+    // A measured direction's slot: its word is known to carry code 1 or 2, known not to, or read back later.
+    // A checked slot's word is one of the case set's words for the offsets still possible, and those decide
+    // when they all agree.
+    task automatic add_flag_slot(input int index, input int check, input int part);
+        int flagged;
+        int clean;
+        logic [15:0] mask;
+        flagged = 0;
+        clean = 0;
+        if (check >= 0) begin
+            mask = offset_mask[epoch];
+            for (int offset = 0; offset < 16; offset++)
+                if (mask[offset]) begin
+                    if (is_correction_flag(case_expect[32 * check + 2 * offset + part]))
+                        flagged++;
+                    else
+                        clean++;
+                end
+        end
+        if (flagged > 0 && clean == 0)
+            flag_due.push_back(index);
+        else if (clean == 0 || flagged > 0)
+            flag_slots.push_back(index);
+    endtask
+
+    // A word read back from a slot of this window, once its write is surely done.
+    task automatic note_flag_word(input int index, input logic [63:0] word);
+        int found [$];
+        found = flag_slots.find_first_index(x) with (x == index);
+        if (found.size() > 0) begin
+            flag_slots.delete(found[0]);
+            if (is_correction_flag(word))
+                flag_written = 1'b1;
+        end
+        found = flag_maybe.find_first_index(x) with (x == index);
+        if (found.size() > 0) begin
+            flag_maybe.delete(found[0]);
+            if (is_correction_flag(word))
+                flag_possible = 1'b1;
+        end
+    endtask
 
     task automatic check_slot(input int index, input logic [63:0] word, input string what);
         int          check;
@@ -629,8 +763,7 @@ module hh_tb;
                             note($sformatf("  offset %0d expects 0x%016h", offset, case_expect[32 * check + 2 * offset + part]));
                 end else begin
                     offset_mask[slot_epoch[index]] = matched;
-                    if (word[7:0] == 8'h80 && (word[63:36] == 28'd1 || word[63:36] == 28'd2))
-                        correction_flags++;
+                    note_flag_word(index, word);
                 end
             end
             default: ;
@@ -670,6 +803,57 @@ module hh_tb;
         slot_value[4 * point + slot] = word;
     endtask
 
+    // Reads back the words of this window that decide correction_flag, until one shows code 1 or 2. A low
+    // half whose exponent byte is not 0x80 holds no flag code, so the high half is fetched only for 0x80.
+    task automatic read_flag_word(input int index);
+        logic [31:0] low;
+        logic [31:0] high;
+        if (shadow_trace_addr != 11'(index))
+            trace_seek(index / 4, index % 4);
+        reg_read(REG_TRACE_LO, low);
+        shadow_trace_addr = shadow_trace_addr + 1;
+        flag_reads++;
+        high = 32'd0;
+        if (low[7:0] == 8'h80)
+            reg_read(REG_TRACE_HI, high);
+        note_flag_word(index, {high, low});
+    endtask
+
+    task automatic resolve_flag_words(ref int slots [$]);
+        while (!flag_written && slots.size() > 0) begin
+            int index;
+            index = slots[0];
+            read_flag_word(index);
+            if (slots.size() > 0 && slots[0] == index)
+                void'(slots.pop_front());
+        end
+    endtask
+
+    // One word while a sweep runs, from a direction that ended more than 2 us ago, so that a long read-back
+    // overlaps the sweep. It stops at the first word with code 1 or 2.
+    task automatic resolve_flag_word_early();
+        if (!flag_written && flag_due.size() > 0 && $realtime - slot_written_time[flag_due[0]] > 2000.0)
+            flag_written = 1'b1;
+        if (!flag_written && flag_slots.size() > 0 && $realtime - slot_written_time[flag_slots[0]] > 2000.0)
+            read_flag_word(flag_slots[0]);
+    endtask
+
+    // EVENTS bit 9 by the specification: expected when a word of this window carries code 1 or 2, let pass
+    // only while a sweep may still be writing such a word, and refused otherwise. Once no sweep runs, every
+    // write is done, so the words are read back where the case set does not give them.
+    task automatic expect_correction_flag();
+        if (!sweep_running) begin
+            if (flag_due.size() > 0)
+                flag_written = 1'b1;
+            resolve_flag_words(flag_slots);
+            if (!flag_written && !flag_possible)
+                resolve_flag_words(flag_maybe);
+        end
+        events_expected[EV_CORRECTION] = flag_written;
+        events_allowed[EV_CORRECTION] = flag_written || flag_possible
+                                        || (sweep_running && (flag_due.size() > 0 || flag_slots.size() > 0 || flag_maybe.size() > 0));
+    endtask
+
     task automatic check_all_slots(input string what);
         for (int point = 0; point < 512; point++)
             for (int slot = 0; slot < 4; slot++)
@@ -705,6 +889,8 @@ module hh_tb;
         exchange_current = -1;
         steps_at_start = int'(synth_steps);
         sweep_cut = 1'b0;
+        irq_rises = 0;
+        irq_rise_edge = -1;
     endtask
 
     task automatic launch_sweep();
@@ -821,6 +1007,7 @@ module hh_tb;
             reg_read(REG_STATUS, value);
         end
         sweep_running = 1'b0;
+        time_last_write(what);
         if (!sweep_cut)
             check_last_direction(what);
         if (!sweep_cut) begin
@@ -854,6 +1041,7 @@ module hh_tb;
     always @(sweep_lock) begin
         if (sweep_lock) begin
             lock_rise_time = $realtime;
+            lock_rise_edge = core_edge;
             if (!steady_early)
                 steady_from = adc_index + $urandom_range(40, 0);
             if (burst_armed)
@@ -861,9 +1049,12 @@ module hh_tb;
             if (armed && sweep_step && exchange_current >= 0) begin
                 exchange_locked[exchange_current] = 1'b1;
                 exchange_lock[exchange_current] = $realtime;
+                exchange_lock_edge[exchange_current] = core_edge;
             end
-        end else
+        end else begin
             lock_fall_time = $realtime;
+            lock_fall_edge = core_edge;
+        end
     end
 
     always @(sweep_dir) begin
@@ -889,6 +1080,13 @@ module hh_tb;
                 fail("sweep_dir changed more than one clk cycle before sweep_step rose");
             if (dir_change_time > step_fall_time && $realtime - dir_change_time < clk_period - 0.05)
                 fail("sweep_dir changed less than one clk cycle before sweep_step rose");
+            // A lock that falls while the chip waits for it in the same sweep is seen LOCK_SEEN edges later, and
+            // sweep_step rises one cycle after that. The bench-side figures count settling from this delay.
+            if (exchange_count > 0 && exchange_count <= exchange_total && exchange_done[exchange_count - 1]
+                && lock_fall_time > step_fall_time + 20.0 * clk_period && !sweep_lock
+                && core_edge - lock_fall_edge != LOCK_SEEN + 1)
+                fail($sformatf("sweep_step rose %0d clk edges after sweep_lock fell, expected %0d", core_edge - lock_fall_edge,
+                               LOCK_SEEN + 1));
             if (exchange_count >= exchange_total)
                 fail($sformatf("step rise %0d, but the table selects %0d directions", exchange_count + 1, exchange_total));
             else begin
@@ -914,8 +1112,10 @@ module hh_tb;
 
     always @(negedge sweep_step) begin
         step_fall_time = $realtime;
-        if (armed && exchange_current >= 0 && !exchange_done[exchange_current])
+        if (armed && exchange_current >= 0 && !exchange_done[exchange_current]) begin
+            exchange_fall_edge[exchange_current] = core_edge;
             close_exchange(exchange_current);
+        end
     end
 
     task automatic close_exchange(input int e);
@@ -970,6 +1170,27 @@ module hh_tb;
                 default: ;
             endcase
         end
+
+        // Measured directions may write flag codes 1 and 2, a stopped one may have written anything, and the
+        // flag codes 3 and 4 of the other outcomes never raise correction_flag.
+        for (int part = 0; part < 2; part++) begin
+            int index;
+            index = 4 * point + 2 * direction + part;
+            case (exchange_outcome[e])
+                OUTCOME_NORMAL, OUTCOME_UNTIMED: begin
+                    slot_written_time[index] = $realtime;
+                    if (zero_reference_forced[exchange_list[e]]) begin
+                        slot_kind[index] = SLOT_VALUE;
+                        slot_value[index] = flag_word(1);
+                        flag_due.push_back(index);
+                    end else
+                        add_flag_slot(index, check, part);
+                end
+                OUTCOME_UNKNOWN: flag_maybe.push_back(index);
+                default: ;
+            endcase
+        end
+        follow_dwell(e);
     endtask
 
     // PIN MONITORS
@@ -995,10 +1216,204 @@ module hh_tb;
                 fail("outputs not reset while rst_n is low");
             if (rst_n && spi_cs_n && $realtime > cs_rise_time + 1.0 && spi_miso !== 1'b0)
                 fail("spi_miso high while spi_cs_n is high");
-            if (irq_quiet && irq !== 1'b0)
-                fail("irq rose while no enabled event was expected");
+            if (irq_quiet && irq !== 1'b0 && !(irq_times_write && exchange_total > 0 && exchange_done[exchange_total - 1]))
+                fail($sformatf("irq rose while no enabled event was expected, %0d of %0d exchanges done", exchange_count,
+                               exchange_total));
         end
     end
+
+    // BENCH-SIDE FIGURES
+    // LOST and LATENCY are the chip measuring itself, so the bench finds the same figures on its own and the
+    // registers must agree. The design check (bench/inside) fails any reference into dut, the SRAM macros' ports
+    // included, and gatesim runs this bench on flat netlists, so these monitors watch pins alone, which stand the
+    // same in RTL and in every netlist:
+    //  * clk and adc_clk, the bench's own clocks. Every adc_clk rise writes one sample set into the four FIFOs
+    //    (an arrival), and the core takes each set POP_AFTER_ARRIVAL clk edges after it arrives (two
+    //    synchronizer flops, then the pop), at most one set every two cycles. While sets arrive two or more
+    //    cycles apart and no reset intervenes, this pop model gives the cycle of every set taken.
+    //  * sweep_step, which falls on the edge that ends the cycle in which the dwell's last set is taken. Every
+    //    dwell end must fall on a modelled pop, which checks the model where it matters: a set lost or a set
+    //    taken late leaves a backlog that takes over a thousand cycles to drain, and dwell ends come closer.
+    //  * sweep_lock, the synthesizer model's output, which the chip sees LOCK_SEEN edges after it changes (checked
+    //    at every step rise that waits for a lock fall). Settling starts with the first set taken after that, so
+    //    counting sets gives every block end, and counting back the dwell from its last set gives the dwell's
+    //    first set. The dwell must start on a block end, after two blocks at least and within settle_limit.
+    //  * irq, with sweep_done alone enabled (irq_times_write), which rises IRQ_AFTER_WRITE edges after the write
+    //    of the sweep's last direction: the done event is raised in the cycle after the write and irq follows
+    //    it. No pin shows the other trace writes, so the bench times the last write of each such sweep.
+    // The monitors count clk edges in core_edge. A figure left unknown (an untimed exchange, a tie between an
+    // adc_clk and a clk rise, the model not yet trusted) is never taken as measured: the window that needed it
+    // is marked incomplete, and a figure the workload prints must come out whole or the run fails.
+    always @(posedge clk) begin
+        core_edge = core_edge + 1;
+        core_edge_time = $realtime;
+        if (arrival_count > 0 && arrival_time == $realtime)
+            arrival_tie[(arrival_count - 1) % ARRIVALS] = 1'b1;
+    end
+
+    task automatic model_disturb(input int margin);
+        model_queue.delete();
+        model_last_pop = -1000;
+        if (arrival_count + margin > model_from)
+            model_from = arrival_count + margin;
+    endtask
+
+    always @(rst_n) model_disturb(RESET_MARGIN);
+
+    always @(posedge adc_clk) begin
+        int slot;
+        int pop;
+        slot = arrival_count % ARRIVALS;
+        if (arrival_count > 0 && core_edge - arrival_edge[(arrival_count - 1) % ARRIVALS] < 2)
+            model_disturb(FAST_MARGIN);
+        arrival_edge[slot] = core_edge;
+        arrival_tie[slot] = $realtime == core_edge_time;
+        arrival_time = $realtime;
+        // The modelled FIFOs: sets leave at their pops, and a set that finds them full is lost.
+        while (model_queue.size() > 0 && model_queue[0] <= core_edge)
+            void'(model_queue.pop_front());
+        if (model_queue.size() >= FIFO_SETS)
+            model_lost++;
+        else begin
+            pop = core_edge + POP_AFTER_ARRIVAL;
+            if (pop < model_last_pop + 2)
+                pop = model_last_pop + 2;
+            model_queue.push_back(pop);
+            model_last_pop = pop;
+            if (model_queue.size() > model_peak)
+                model_peak = model_queue.size();
+        end
+        arrival_count = arrival_count + 1;
+    end
+
+    function automatic int arrival_at(input int index);
+        return arrival_edge[index % ARRIVALS];
+    endfunction
+
+    // Whether the pop model holds for arrivals first to last: trusted, still kept, and no tie.
+    function automatic bit model_holds(input int first, input int last);
+        if (first < model_from || last >= arrival_count || arrival_count - first > ARRIVALS)
+            return 1'b0;
+        for (int index = first; index <= last; index++)
+            if (arrival_tie[index % ARRIVALS])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // A dwell that ends normally: its last set, first set and settling blocks, by the pins.
+    task automatic follow_dwell(input int e);
+        int outcome;
+        int dwell;
+        int fall;
+        int last;
+        int first;
+        int start;
+        int gap;
+        int blocks;
+        int limit;
+        outcome = exchange_outcome[e];
+        if (outcome == OUTCOME_NORMAL || outcome == OUTCOME_UNTIMED)
+            bench_write_ends++;
+        if (outcome == OUTCOME_SETTLE)
+            return;
+        if (outcome != OUTCOME_NORMAL || !exchange_locked[e]) begin
+            bench_settle_whole = 1'b0;
+            if (outcome == OUTCOME_NORMAL)
+                bench_untimed++;
+            return;
+        end
+        dwell = exchange_dwell(e);
+        fall = exchange_fall_edge[e];
+
+        // the last set is the one whose pop ended on the falling edge
+        last = -1;
+        for (int back = 1; back <= 8 && back <= arrival_count; back++)
+            if (arrival_at(arrival_count - back) + POP_AFTER_ARRIVAL == fall) begin
+                last = arrival_count - back;
+                break;
+            end
+        if (last < 0 || !model_holds(last, last)) begin
+            if (model_holds(arrival_count - 8, arrival_count - 1))
+                fail($sformatf("point %0d direction %0d: sweep_step fell on clk edge %0d, but no set arrived %0d edges before; the core took the dwell's last set late or out of turn",
+                               exchange_list[e][8:0], exchange_list[e][9], fall, POP_AFTER_ARRIVAL));
+            bench_settle_whole = 1'b0;
+            bench_untimed++;
+            return;
+        end
+
+        // the dwell's first set, and the first set taken once the chip saw the lock
+        first = last - dwell + 1;
+        start = first - 1;
+        while (start - 1 >= model_from && arrival_count - (start - 1) <= ARRIVALS
+               && arrival_at(start - 1) + POP_AFTER_ARRIVAL >= exchange_lock_edge[e] + LOCK_SEEN + 1)
+            start--;
+        if (!model_holds(start - 1, last)) begin
+            bench_settle_whole = 1'b0;
+            bench_untimed++;
+            return;
+        end
+        if (arrival_at(start) + POP_AFTER_ARRIVAL < exchange_lock_edge[e] + LOCK_SEEN + 1)
+            start = first;   // no set taken between the lock and the dwell
+        blocks = first - start;
+        limit = int'(shadow_config[15:8]) < 2 ? 2 : int'(shadow_config[15:8]);
+        if (blocks % 16 != 0 || blocks < 32 || blocks > 16 * limit)
+            fail($sformatf("point %0d direction %0d: the dwell's first set is set %0d after the first set taken once the lock was seen, not the end of block 2 to %0d",
+                           exchange_list[e][8:0], exchange_list[e][9], blocks, limit));
+
+        // settle latency: the settled block's last set to the dwell's first
+        gap = arrival_at(first) - arrival_at(first - 1);
+        if (gap < 1 || gap > 8)
+            fail($sformatf("point %0d direction %0d: settle latency %0d cycles, at most 8", exchange_list[e][8:0],
+                           exchange_list[e][9], gap));
+        bench_settle_dwells++;
+        bench_dwells_total++;
+        if (gap > bench_settle_worst)
+            bench_settle_worst = gap;
+    endtask
+
+    // The sweep just ended: the irq rise of sweep_done times the last direction's write.
+    task automatic time_last_write(input string what);
+        int e;
+        int latency;
+        e = exchange_total - 1;
+        if (!irq_times_write || e < 0 || sweep_cut)
+            return;
+        if (exchange_outcome[e] != OUTCOME_NORMAL && exchange_outcome[e] != OUTCOME_UNTIMED)
+            return;
+        if (irq_rises != 1 || irq_rise_edge <= exchange_fall_edge[e]) begin
+            fail($sformatf("%s: irq rose %0d times, last on edge %0d, for the sweep_done after the last dwell end on edge %0d",
+                           what, irq_rises, irq_rise_edge, exchange_fall_edge[e]));
+            return;
+        end
+        latency = irq_rise_edge - IRQ_AFTER_WRITE - exchange_fall_edge[e];
+        if (latency < 1 || latency > 120)
+            fail($sformatf("%s: write latency %0d cycles by the pins, at most 120", what, latency));
+        bench_write_timed++;
+        bench_writes_total++;
+        if (latency > bench_write_worst)
+            bench_write_worst = latency;
+    endtask
+
+    always @(posedge irq) begin
+        irq_rise_edge = core_edge;
+        irq_rises++;
+    end
+
+    // LATENCY against the pins: equal where the pins gave every dwell since the clear, else no lower.
+    task automatic compare_latency(input string what, input logic [31:0] value);
+        if (bench_settle_whole && bench_settle_dwells > 0 && int'(value[7:0]) != bench_settle_worst)
+            fail($sformatf("%s: LATENCY gives a worst settle latency of %0d cycles, the pins %0d over %0d dwells", what,
+                           value[7:0], bench_settle_worst, bench_settle_dwells));
+        if (int'(value[7:0]) < bench_settle_worst)
+            fail($sformatf("%s: LATENCY gives a worst settle latency of %0d cycles, below the %0d the pins show", what,
+                           value[7:0], bench_settle_worst));
+        if (bench_write_timed > 0 && bench_write_timed == bench_write_ends && int'(value[15:8]) != bench_write_worst)
+            fail($sformatf("%s: LATENCY gives a worst write latency of %0d cycles, the pins %0d over every write", what,
+                           value[15:8], bench_write_worst));
+        if (int'(value[15:8]) < bench_write_worst)
+            fail($sformatf("%s: LATENCY gives a worst write latency of %0d cycles, below the %0d the pins show", what,
+                           value[15:8], bench_write_worst));
+    endtask
 
     // RESET
     task automatic chip_reset(input real low_ns = 100.0);
@@ -1071,6 +1486,7 @@ module hh_tb;
     task automatic check_latency(input string what);
         logic [31:0] value;
         probe_latency(what, value);
+        compare_latency(what, value);
         if (value[31:16] != 0)
             fail($sformatf("%s: LATENCY 0x%08h has bits outside its fields", what, value));
         if (value[7:0] < 8'd2 || value[7:0] > 8'd3)
@@ -1102,8 +1518,22 @@ module hh_tb;
             remember_trace(unmeasured[i] / 4, unmeasured[i] % 4 + 1);
         end
 
-        events_tolerated[EV_CORRECTION] = 1'b1;
+        // The directions that are not checked correct with whatever the term memories hold, which only a read
+        // back of every word would decide for correction_flag. A zero ET in the first of them makes G zero, so
+        // that direction writes the zero-reference code and the event must come, whatever the others write.
+        for (int point = 0; point < 512; point++) begin
+            int direction;
+            direction = table_entry[point][30] ? 0 : 1;
+            if (table_entry[point][30 + direction] && check_of[{1'(direction), 9'(point)}] < 0) begin
+                force_zero_reference(direction, point);
+                break;
+            end
+        end
+
+        // sweep_done is enabled besides the error events, so that irq times the last direction's write
+        write_irq_enable(32'h0001_00FF);
         irq_quiet = 1'b1;
+        irq_times_write = 1'b1;
         start_sweep();
 
         // traffic while the sweep runs
@@ -1118,6 +1548,7 @@ module hh_tb;
                             "trace read during the sweep");
                 next_read++;
             end
+            resolve_flag_word_early();
             events_tolerated[EV_SWEEP_DONE] = exchange_count == exchange_total;
             check_events("events during the sweep", 1'b0);
             probe_latency("workload", value);
@@ -1128,8 +1559,10 @@ module hh_tb;
             end
         end
         sweep_running = 1'b0;
-        check_last_direction("workload");
         irq_quiet = 1'b0;
+        time_last_write("workload");
+        irq_times_write = 1'b0;
+        check_last_direction("workload");
         if (exchange_count != exchange_total)
             fail($sformatf("workload: %0d step rises, expected %0d", exchange_count, exchange_total));
         if (int'(synth_steps) - steps_at_start != exchange_total)
@@ -1137,23 +1570,40 @@ module hh_tb;
                            exchange_total));
         raise(EV_SWEEP_DONE);
         expect_reg(REG_STATUS, {6'd0, exchange_list[exchange_total - 1], 16'd0}, "STATUS after the workload");
+        if (irq !== 1'b1)
+            fail("irq low after the workload with sweep_done pending and enabled");
+        write_irq_enable(32'h0000_00FF);
+        #100.0;
         if (irq !== 1'b0)
-            fail("irq high after the workload with sweep_done disabled");
+            fail("irq high with sweep_done pending and disabled");
         write_irq_enable(32'h0001_00FF);
         #100.0;
         if (irq !== 1'b1)
-            fail("irq low with sweep_done pending and enabled");
+            fail("irq low with sweep_done pending and enabled again");
 
         check_all_slots("workload trace");
 
-        // figures
+        // figures, from the bench-side monitors, and the chip's registers against them
+        if (bench_untimed > 0 || !bench_settle_whole || bench_settle_dwells != exchange_total)
+            fail($sformatf("workload: the pins gave the settle latency of %0d of %0d dwells", bench_settle_dwells,
+                           exchange_total));
+        if (bench_write_timed != 1)
+            fail("workload: the pins did not time the last direction's trace write");
+        note($sformatf("workload by the pins: %0d sets lost, at most %0d sets in the FIFOs, worst settle latency %0d cycles over %0d dwells, last write latency %0d cycles",
+                       model_lost, model_peak, bench_settle_worst, bench_settle_dwells, bench_write_worst));
+        $display("FIGURE lost_samples %0d", model_lost);
+        $display("FIGURE write_latency_cycles %0d", bench_write_worst);
+        $display("FIGURE settle_latency_cycles %0d", bench_settle_worst);
         reg_read(REG_LOST, value);
-        $display("FIGURE lost_samples %0d", value[15:0]);
-        if (value !== 32'd0)
-            fail($sformatf("LOST 0x%08h after the workload", value));
+        if (value !== 32'(model_lost))
+            fail($sformatf("LOST 0x%08h after the workload, the pins give %0d lost sets", value, model_lost));
         probe_latency("workload", value);
-        $display("FIGURE write_latency_cycles %0d", value[15:8]);
-        $display("FIGURE settle_latency_cycles %0d", value[7:0]);
+        compare_latency("workload", value);
+        // Every direction runs the engine's one fixed program from the same hand-over, so every write latency
+        // equals the last one, which is the one the pins time.
+        if (int'(value[15:8]) != bench_write_worst)
+            fail($sformatf("workload: LATENCY gives a worst write latency of %0d cycles, the pins %0d for the last direction",
+                           value[15:8], bench_write_worst));
         check_latency("workload");
         clear_latency(32'd0);
         expect_reg(REG_LATENCY, 32'd0, "LATENCY after clearing");
@@ -1470,7 +1920,6 @@ module hh_tb;
         end
 
         // sweep A: refused and open accesses while it runs
-        events_tolerated[EV_CORRECTION] = 1'b1;
         start_sweep();
         reg_write(REG_COMMAND, {28'd0, COMMAND_START});
         first = find_exchange(64, 2);
@@ -1526,15 +1975,12 @@ module hh_tb;
         check_latency("memories sweep A");
         clear_latency(32'hFFFF_FFFF);
         expect_reg(REG_LATENCY, 32'd0, "LATENCY cleared");
-        if (correction_flags > 0)
-            raise(EV_CORRECTION);
         check_events("memories sweep A");
         clear_events(EVENT_MASK);
         events_tolerated = '0;
 
         // sweep B: lock lost in every dwell of points 24 to 31 leaves flag codes
         set_range(24, 31);
-        allow(EV_CORRECTION);
         start_sweep();
         for (int e = 0; e < exchange_total; e++) begin
             wait_lock(e);
@@ -1554,7 +2000,6 @@ module hh_tb;
         clear_events(EVENT_MASK);
 
         // sweep C: trace reads aimed at each correction write
-        allow(EV_CORRECTION);
         start_sweep();
         for (int e = 0; e < exchange_total; e++) begin
             int          point;
@@ -1851,7 +2296,6 @@ module hh_tb;
             exchange_noise[0] = 1'b1;
             exchange_outcome[0] = OUTCOME_SETTLE;
             raise(EV_SETTLE_LIMIT);
-            allow(EV_CORRECTION);
             launch_sweep();
             wait_done(0);
             blocks = limits[i] < 2 ? 2 : limits[i];
@@ -1901,7 +2345,6 @@ module hh_tb;
         wait_lock(0);
         synth_hold = 1'b1;
         raise(EV_LOCK_TIMEOUT);
-        allow(EV_CORRECTION);
         wait_done(0);
         wait_irq(50000.0);
         elapsed = $realtime - exchange_fall[0];
@@ -1954,7 +2397,6 @@ module hh_tb;
         exchange_outcome[target] = OUTCOME_DWELL;
         synth_drop = 1'b1;
         raise(EV_LOST_DWELL);
-        allow(EV_CORRECTION);
         wait_done(target);
         if ($realtime - lock_fall_time > 40.0 * clk_period)
             fail($sformatf("sweep_step fell %0.1f ns after the lock was lost in the dwell", $realtime - lock_fall_time));
@@ -2162,15 +2604,25 @@ module hh_tb;
         synth_tune_ns = 32'd300;
         synth_release_ns = 32'd100;
 
-        // ADC clock at 60 ns: the settle latency is still one set interval
+        // ADC clock at 60 ns: the settle latency is still one set interval. Each sweep has one direction, so
+        // with sweep_done alone on irq the pins time every write, and LATENCY must equal them.
         adc_period_ps = 32'd60000;
+        write_irq_enable(32'h0001_0000);
+        irq_times_write = 1'b1;
         clear_latency(32'd0);
         foreach (slow_points[i]) begin
             single_sweep(slow_points[i], slow_points[i]);
             wait_sweep_end(200.0, "ADC clock at 60 ns");
+            clear_events(32'h0001_0000);
         end
+        irq_times_write = 1'b0;
+        write_irq_enable(32'h0000_00FF);
         adc_period_ps = 32'd20000;
+        if (bench_write_timed != 2 || bench_write_ends != 2 || !bench_settle_whole || bench_settle_dwells != 2)
+            fail($sformatf("ADC clock at 60 ns: the pins timed %0d of %0d writes and %0d dwells", bench_write_timed,
+                           bench_write_ends, bench_settle_dwells));
         probe_latency("ADC clock at 60 ns", value);
+        compare_latency("ADC clock at 60 ns", value);
         if (value[7:0] < 8'($rtoi(60.0 / clk_period)) || value[7:0] > 8'($rtoi(60.0 / clk_period) + 1))
             fail($sformatf("worst settle latency %0d cycles with the ADC clock at 60 ns", value[7:0]));
         if (value[15:8] < 8'd1 || value[15:8] > 8'd120)
@@ -2229,11 +2681,11 @@ module hh_tb;
                                   4 * (steps[size] < 0 ? -steps[size] : steps[size]) - below);
                     end
         program_table(0, 127);
+        force_zero_reference(0, 0);
         steady_early = 1'b1;
 
         // threshold at the difference: each direction settles at its first comparison
         set_range(0, 63);
-        allow(EV_CORRECTION);
         start_sweep();
         wait_sweep_end(1500.0, "thresholds at the block difference");
         check_events("thresholds at the block difference");
@@ -2245,7 +2697,6 @@ module hh_tb;
         for (int e = 0; e < exchange_total; e++)
             exchange_outcome[e] = OUTCOME_SETTLE;
         raise(EV_SETTLE_LIMIT);
-        allow(EV_CORRECTION);
         launch_sweep();
         wait_sweep_end(1500.0, "thresholds one below the block difference");
         for (int e = 0; e < exchange_total; e++) begin
@@ -2286,6 +2737,8 @@ module hh_tb;
         trace_fetch(first);
         trace_fetch(second);
         words_checked += 2;
+        note_flag_word(0, first);
+        note_flag_word(1, second);
         mask = offset_mask[epoch];
         matched = '0;
         for (int offset = 0; offset < 16; offset++) begin
@@ -2383,6 +2836,8 @@ module hh_tb;
             term_known[i] = 1'b0;
         for (int i = 0; i < 2048; i++)
             slot_kind[i] = SLOT_UNKNOWN;
+        for (int i = 0; i < 1024; i++)
+            zero_reference_forced[i] = 1'b0;
         for (int i = 0; i < 16384; i++)
             ramp_wave[i] = '0;
         offset_mask[0] = 16'hFFFF;
@@ -2399,7 +2854,8 @@ module hh_tb;
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
 
-        note($sformatf("%0d trace words checked", words_checked));
+        note($sformatf("%0d trace words checked; by the pins %0d dwells followed, %0d not, %0d writes timed; %0d words read back for correction_flag",
+                       words_checked, bench_dwells_total, bench_untimed, bench_writes_total, flag_reads));
         if (errors == 0)
             $display("BENCH PASS");
         else
