@@ -95,7 +95,18 @@ group-offsets-bad: $(FINAL_ODB) $(FINAL_SPEF)
 	tests/group_offsets_bad.sh $(FINAL_ODB) $(FINAL_SPEF)
 
 # CI
-ci: model-test cases-check verify four-state place early check-floorplan check-floorplan-bad
+# The bench, coverage and mutant runs go alongside the flow, which takes most
+# of the time. Their log is printed once both have ended.
+CI_VERIFY_LOG = $(BUILD_PATH)/ci_verify.log
+
+ci:
+	$(MAKE) --no-print-directory model-test cases-check four-state
+	mkdir -p $(BUILD_PATH)
+	$(MAKE) --no-print-directory verify > $(CI_VERIFY_LOG) 2>&1 & verify=$$!; \
+	$(MAKE) --no-print-directory place early check-floorplan check-floorplan-bad; flow=$$?; \
+	wait $$verify; status=$$?; \
+	cat $(CI_VERIFY_LOG); \
+	[ $$flow -eq 0 ] && [ $$status -eq 0 ]
 
 # SIGN-OFF
 # The whole run on the GDS that make builds, then the project's own checks.
@@ -109,29 +120,6 @@ signoff: gds
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS with seal ring and fill, final netlist, SPEF, the mode SDCs, the chain
-# definitions, an abstract LEF and a timing view per corner.
-HANDOFF_DIR = $(BUILD_PATH)/handoff
-PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-SRAM_NAMES = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-CORNER_slow = slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
-CORNER_typ = typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
-CORNER_fast = fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
-corner_libs = $(PLATFORM_LIB)/sg13g2_io_$(word 2,$(CORNER_$(1))).lib signoff/lib/sg13g2_iopadanalog.lib \
-  $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB)/$(sram)_$(word 3,$(CORNER_$(1))).lib)
-
-.PHONY: handoff
-handoff: $(foreach corner,slow typ fast,$(HANDOFF_DIR)/hammerhead_$(corner).lib)
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/hammerhead.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/hammerhead.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/hammerhead.spef
-	cp $(RESULTS)/scan_chains.txt $(HANDOFF_DIR)/hammerhead_scan_chains.txt
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(HANDOFF_DIR)/
-
-$(HANDOFF_DIR)/hammerhead_%.lib: $(RESULTS)/6_final.gds flow/scripts/handoff_views.tcl
-	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(abspath constraints/func.sdc) \
-	  HANDOFF_STDCELL_LIB=$(PLATFORM_LIB)/sg13g2_stdcell_$(word 1,$(CORNER_$*)).lib \
-	  HANDOFF_EXTRA_LIBS="$(call corner_libs,$*)" RESULTS_DIR=$(RESULTS) \
-	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/scripts/handoff_views.tcl
+# Every view comes from the final database, is read back once by a tool that
+# uses it and is listed with its size and checksum in the manifest.
+include flow/handoff.mk
