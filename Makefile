@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: shift-ir shift-ir-bad hold-buffers hold-buffers-bad top-layer top-layer-bad group-offsets group-offsets-bad
-.PHONY: ci model-test cases cases-check bench mutants verify early check-floorplan check-floorplan-bad scan-sim scan-sim-bad four-state four-state-bad signoff
+.PHONY: region-density ci model-test cases cases-check bench mutants verify early check-floorplan check-floorplan-bad scan-sim scan-sim-bad four-state four-state-bad signoff
 
 # MODEL
 model-test:
@@ -93,6 +93,10 @@ group-offsets: $(FINAL_ODB) $(FINAL_SPEF)
 
 group-offsets-bad: $(FINAL_ODB) $(FINAL_SPEF)
 	tests/group_offsets_bad.sh $(FINAL_ODB) $(FINAL_SPEF)
+
+# Placed cell area and density of each floorplan region.
+region-density: $(RESULTS)/3_place.odb
+	ODB=$< openroad -exit -no_splash -threads 1 scripts/region_density.tcl
 
 # CI
 # The bench, coverage and mutant runs go alongside the flow, which takes most

@@ -58,6 +58,8 @@ The three clocks are mutually asynchronous. Every crossing goes through a FIFO w
 
 ``clk`` runs from the south pad to a root buffer near the centre of the core and then through three group clock muxes (``u_group_mux0`` to ``u_group_mux2``). In ``func`` and ``capture`` every mux selects the root, group 0 having the root on both inputs, so every group passes one mux cell and the clock tree balances all three below the muxes. The ADC and SPI domains each pass a test clock mux (``u_adc_clock_mux``, ``u_spi_clock_mux``), which selects the group 0 and the group 2 clock in test mode, so every flop can be scanned.
 
+The three group muxes and both delay lines form one cluster, placed and fixed before global placement (``flow/scripts/place_regions.tcl``). It sits in channel 2 on the centre gap, the point nearest the core centre that the ``clk`` pad reaches through the gap between the trace macros without crossing a macro. The mux row is flanked by the two lines, each ending beside the mux it feeds, and the second line runs back along its row so that it starts where the first ends. The tree builder sees the clock pad net end at the cluster and builds each group's tree below its mux. The ADC and SPI test muxes are not in the cluster. After global placement each goes to the middle of its own registers (``flow/scripts/post_global_place.tcl``), so that in ``func`` the ADC clock runs from its west pad to the capture flops without a detour through the centre, and in the test modes the group clock reaches the test mux as one more branch of its tree.
+
 ======= ========= ======= ======== ========================= ======================
 Mode    test_mode scan_en ``clk``  Other clocks              Group offsets
 ======= ========= ======= ======== ========================= ======================
@@ -205,7 +207,7 @@ Each side offers die - 2 x (140 + 180) = 2,485 um of pad row between the corner 
 Macros
 ~~~~~~
 
-Macros are never rotated, so their pins (all on one long edge, Metal2) face a channel and their Metal4 supply stripes cross the Metal5 straps. In each row the east macro ends at the keep-out's west edge and the west macro stands 100 um further west, at x = 1,155.52 um and 271.04 um for C = 2,425 um. Row 1 touches the north core edge, and rows 2 and 3 stand back to back, 30 um apart. Coordinates are lower-left corners in the core before the flow snaps them to the row and site grid.
+Macros are never rotated, so their pins (all on one long edge, Metal2) face a channel and their Metal4 supply stripes cross the Metal5 straps. In each row the east macro ends at the keep-out's west edge and the west macro stands 200 um further west (the centre gap). Row 1 touches the north core edge, and rows 2 and 3 stand back to back, 30 um apart. Coordinates are lower-left corners in the core before the flow snaps them to the row and site grid.
 
 ===== ========================================== =========== =========== ==========
 Row   Macros                                     Orientation y           Pins face

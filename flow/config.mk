@@ -72,7 +72,10 @@ export MACRO_PLACE_HALO = 40 40
 # PLACEMENT
 export PLACE_DENSITY = 0.65
 export DONT_BUFFER_PORTS = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# The placement stages drop MACRO_PLACE_HALO, so the regions keep their own copy.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_regions.tcl
+export REGION_HALO = $(word 1,$(MACRO_PLACE_HALO))
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supplies.tcl
 

@@ -21,7 +21,7 @@ SYNTH_INPUTS = $(wildcard rtl/*.sv design.json) $(VERILOG_FILES) \
   $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/core_side.tcl
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/scripts/,floorplan.tcl tracks.tcl fastroute.tcl \
   scan_replace.tcl tapcell.tcl pdn.tcl pad_straps.tcl)
-PLACE_INPUTS = $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl place_repair.tcl place_supplies.tcl)
+PLACE_INPUTS = $(addprefix $(FLOW_DIR)/scripts/,place_regions.tcl post_global_place.tcl scan_stitch.tcl place_repair.tcl place_supplies.tcl)
 
 .PHONY: synth floorplan place check-placed images
 

@@ -198,7 +198,11 @@ if { [llength $terms] != 6 || [llength $traces] != 2 || [llength $table] != 1 } 
 set sram [[$block findInst [lindex $terms 0]] getMaster]
 set sram_width [$sram getWidth]
 set sram_height [$sram getHeight]
-set pair_gap [ord::microns_to_dbu 100]
+# The centre gap carries about 180 nets between the channels past rows 2 and
+# 3 (term write data, addresses and enables). At 100 um its Metal2 and Metal4
+# tracks overflowed, so it is 200 um wide, taken from the west strip, which
+# holds only the channel 0 and 1 capture.
+set pair_gap [ord::microns_to_dbu 200]
 set channel1 [ord::microns_to_dbu 300]
 set back_gap [ord::microns_to_dbu 30]
 set channel2 [ord::microns_to_dbu 250]

@@ -356,6 +356,31 @@ proc nearest_neighbour { cells x y } {
   return $order
 }
 
+# Walk in strips across the line from the scan input to the scan output pad,
+# nearest neighbour within each strip, so that the chain starts at its input
+# and ends at its output pad. Strips of 150 um are a few times the spacing of
+# a chain's flops, so the walk seldom doubles back inside one.
+proc strip_walk { cells x0 y0 x1 y1 } {
+  set length [expr { hypot($x1 - $x0, $y1 - $y0) }]
+  set ux [expr { ($x1 - $x0) / $length }]
+  set uy [expr { ($y1 - $y0) / $length }]
+  set strip [ord::microns_to_dbu 150]
+  set strips [dict create]
+  foreach {inst x y} $cells {
+    set along [expr { ($x - $x0) * $ux + ($y - $y0) * $uy }]
+    dict lappend strips [expr { int(floor($along / $strip)) }] $inst $x $y
+  }
+  set order {}
+  set x $x0
+  set y $y0
+  foreach index [lsort -integer [dict keys $strips]] {
+    set part [nearest_neighbour [dict get $strips $index] $x $y]
+    lappend order {*}$part
+    lassign [centre [lindex $part end]] x y
+  }
+  return $order
+}
+
 # SCAN INPUTS
 set scan_inputs {adc_d0[0] adc_d1[0] adc_d2[0] adc_d3[0] adc_d0[1] adc_d2[1]}
 set input_nets {}
@@ -414,7 +439,7 @@ foreach group {0 1 2} {
     set halves [lreverse $halves]
   }
 
-  # Nearest-neighbour walks from the scan input, falling-edge flops first
+  # Falling-edge flops first, nearest-neighbour from the scan input
   foreach chain [list $first [expr { $first + 1 }]] part $halves {
     set falling {}
     set rising {}
@@ -430,7 +455,11 @@ foreach group {0 1 2} {
     if { [llength $order] > 0 } {
       lassign [centre [lindex $order end]] x y
     }
-    lappend order {*}[nearest_neighbour $rising $x $y]
+    set output_pad [$block findInst u_pad_scan_out_$chain.u_cell]
+    if { $output_pad eq "NULL" } {
+      utl::error FLW 920 "No pad u_pad_scan_out_$chain.u_cell for scan_out\[$chain\]."
+    }
+    lappend order {*}[strip_walk $rising $x $y {*}[centre $output_pad]]
     set falling [expr { [llength $falling] / 3 }]
 
     # A synchronizer's first stage may feed nothing but its second stage and
@@ -477,7 +506,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set previous [lindex $input_nets $chain]
   set previous_place [lindex $input_places $chain]
   set length 0
-  puts $handoff "chain [lindex $scan_inputs $chain] scan_out\[$chain\]"
+  set group [expr { $chain / 2 }]
+  puts $handoff "chain [lindex $scan_inputs $chain] scan_out\[$chain\] # group $group clock clk_group$group"
   foreach inst $order {
     set scan_data [$inst findITerm SCD]
     set tie [$scan_data getNet]
