@@ -251,15 +251,15 @@ The south region is the densest. Its 45% leaves room for clock buffers, repair a
 Power grid
 ~~~~~~~~~~
 
-The grid is a ring on TopMetal1 and TopMetal2 connected to the six VDD and six VSS pads, straps on TopMetal1 (vertical) and TopMetal2 (horizontal), Metal1 followpins in the rows, and Metal5 straps across the SRAMs that join their Metal4 supply stripes. Via stacks join the followpins to every TopMetal1 strap. The grid stays out of the keep-out on every layer.
+The grid is a ring on TopMetal1 and TopMetal2 connected to the six VDD and six VSS pads, straps on TopMetal1 (vertical) and TopMetal2 (horizontal), Metal1 followpins in the rows, and Metal5 straps across the SRAMs that join their Metal4 supply stripes. Via stacks join the followpins to every TopMetal1 strap. No grid shape below TopMetal1 enters the keep-out. The TopMetal1 and TopMetal2 straps cross it, which its rule (no Metal1 to Metal5) allows, and they can supply the monitor and clamp.
 
 ============================ ============== ======= ========================================
 Layer                        Width          Pitch   Note
 ============================ ============== ======= ========================================
 TopMetal1 and TopMetal2 ring 10 um per rail         2 um between rails, 2 um from the core
 TopMetal1 straps             2.2 um         75.6 um per rail, VDD and VSS half a pitch apart
-TopMetal2 straps             6.0 um         75.6 um per rail, every 20 rows
-Metal5 straps                2.0 um         75.6 um over the SRAMs only
+TopMetal2 straps             2.2 um         75.6 um per rail, every 20 rows
+Metal5 straps                2.5 um         40 um   over the SRAMs only
 Metal1 followpins            0.44 um        7.56 um per rail
 ============================ ============== ======= ========================================
 
@@ -277,22 +277,22 @@ total        peak at 1.2 V and 103 MHz (estimate)                               
 
 At 1.25 times 42 mW the core draws 43.8 mA per rail. In shift every flop is clocked at 50 MHz with data activity 0.5, which gives about 25 mW (estimate), so the functional case sets the grid. The shift offsets spread that current in time but leave its average.
 
-The sheet resistances come from the technology LEF of the PDK: Metal1 0.135, Metal5 0.103, TopMetal1 0.021 and TopMetal2 0.0145 ohm/sq, with 20 ohm per cut for Via1 to Via4 and 4 ohm for TopVia1. The kit's typical extraction data are 15 to 25% lower. The straps act as a sheet of R_x = 0.0145 x 75.6 / 6.0 = 0.183 ohm/sq along TopMetal2 and R_y = 0.021 x 75.6 / 2.2 = 0.722 ohm/sq along TopMetal1, or R_mesh = sqrt(R_x R_y) = 0.363 ohm/sq. We bound the drop at 1.25 times peak by four terms, each at its worst place:
+The sheet resistances come from the technology LEF of the PDK: Metal1 0.135, Metal5 0.103, TopMetal1 0.021 and TopMetal2 0.0145 ohm/sq, with 20 ohm per cut for Via1 to Via4 and 4 ohm for TopVia1. The kit's typical extraction data are 15 to 25% lower. The straps act as a sheet of R_x = 0.0145 x 75.6 / 2.2 = 0.498 ohm/sq along TopMetal2 and R_y = 0.021 x 75.6 / 2.2 = 0.722 ohm/sq along TopMetal1, or R_mesh = sqrt(R_x R_y) = 0.600 ohm/sq. We bound the drop at 1.25 times peak by four terms, each at its worst place:
 
 ======================= ========================================================== =======
 Term                    Formula                                                    Drop
 ======================= ========================================================== =======
-mesh                    0.0737 I R_mesh (square sheet, even load, fed on its edge) 1.17 mV
-spreading from the pads (I / 6) R_mesh / pi x ln((C / 2) / 35 um)                  2.99 mV
+mesh                    0.0737 I R_mesh (square sheet, even load, fed on its edge) 1.94 mV
+spreading from the pads (I / 6) R_mesh / pi x ln((C / 2) / 35 um)                  4.98 mV
 via stacks to Metal1    J x 7.56 um x 75.6 um x 20 ohm                             0.32 mV
 followpins              J x 7.56 um x 0.307 ohm/um x (37.8 um)^2 / 2               0.05 mV
-total                                                                              4.5 mV
+total                                                                              7.3 mV
 ======================= ========================================================== =======
 
-I is 43.8 mA, 35 um is half the pad's core-side pin, and J is the south region's current density scaled to 65% cell density (28.4 mA/mm2). The total is 0.38% of 1.2 V against 2%, or 0.30% at the workload's own power against 1.6% (estimate), so the grid carries about five times the estimated power.
+I is 43.8 mA, 35 um is half the pad's core-side pin, and J is the south region's current density scaled to 65% cell density (28.4 mA/mm2). The total is 0.61% of 1.2 V against 2%, or 0.49% at the workload's own power against 1.6% (estimate), so the grid carries about three times the estimated power. Run route-1 measured 0.47% (VDD) and 0.45% (VSS) at the workload's 53.7 mW with signoff's typical models.
 
-* TopMetal1 is kept narrow because its via stacks block Metal2 to Metal5 under every strap. TopMetal2 blocks nothing and is widened instead.
-* The Metal5 straps take 6% of the Metal5 tracks over the macros. Even a macro accessed on every cycle (118 pJ, 10 mA) would drop under 0.5 mV in them.
+* TopMetal1 is kept narrow because its via stacks block Metal2 to Metal5 under every strap. TopMetal2 has the same width, since the drop leaves room.
+* The Metal5 straps take about 7% of the Metal5 tracks over the macros. Even a macro accessed on every cycle (118 pJ, 10 mA) would drop under 0.5 mV in them.
 * At the LEF's DC current densities a 10 um TopMetal2 ring carries 160 mA and a TopMetal1 strap 33 mA, against 7.3 mA from one pad.
 * Fill, not the grid, meets the 25% minimum density of the top metals.
 
