@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/hammerhead.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: shift-ir shift-ir-bad hold-buffers hold-buffers-bad top-layer top-layer-bad group-offsets group-offsets-bad
+.PHONY: func-ir func-ir-bad shift-ir shift-ir-bad hold-buffers hold-buffers-bad top-layer top-layer-bad group-offsets group-offsets-bad
 .PHONY: region-density ci model-test cases cases-check bench mutants verify early check-floorplan check-floorplan-bad scan-sim scan-sim-bad four-state four-state-bad signoff
 
 # MODEL
@@ -64,6 +64,18 @@ SHIFT_IR_WORK = $(BUILD_PATH)/shift_ir
 shift-ir: $(FINAL_ODB) $(FINAL_SPEF) $(SCAN_NETLIST) $(SCAN_CHAINS)
 	scripts/shift_ir.sh $(FINAL_ODB) $(FINAL_SPEF) $(SHIFT_IR_WORK) $(SCAN_NETLIST) $(SCAN_CHAINS)
 
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FUNC_IR_WORK = $(BUILD_PATH)/func_ir
+
+# Func IR at 1.25 times the peak window of the workload, from a gate-level
+# simulation of the final netlist.
+func-ir: $(FINAL_ODB) $(FINAL_SPEF) $(FINAL_NETLIST)
+	scripts/func_ir.sh $(FINAL_ODB) $(FINAL_SPEF) $(FUNC_IR_WORK) $(FINAL_NETLIST)
+
+# Reuses the activity dump that func-ir leaves in its work folder.
+func-ir-bad: $(FINAL_ODB) $(FINAL_SPEF)
+	tests/func_ir_bad.sh $(FINAL_ODB) $(FINAL_SPEF) $(FUNC_IR_WORK)/func.vcd
+
 # Reuses the activity dump that shift-ir leaves in its work folder.
 shift-ir-bad: $(FINAL_ODB) $(FINAL_SPEF)
 	tests/shift_ir_bad.sh $(FINAL_ODB) $(FINAL_SPEF) $(SHIFT_IR_WORK)/shift.vcd
@@ -115,7 +127,7 @@ ci:
 # SIGN-OFF
 # The whole run on the GDS that make builds, then the project's own checks.
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECKS = check-floorplan scan-sim four-state shift-ir hold-buffers top-layer group-offsets
+OWN_CHECKS = check-floorplan scan-sim four-state func-ir shift-ir hold-buffers top-layer group-offsets
 
 signoff: gds
 	status=0; \

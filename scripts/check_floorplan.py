@@ -14,7 +14,6 @@ PAD_DEPTH = 180.0
 RING_GAP = 30.0                       # core ring between pad row and core
 HALO = 40.0
 GROUP_LIMIT = 0.40
-SCAN_FLOP = "sg13g2_sdfrbp_1"
 
 PAD_COUNTS = {"W": 21, "S": 21, "E": 15, "N": 14}
 SUPPLY_COUNTS = {
@@ -280,14 +279,10 @@ def is_clock_gate(master):
 def check_utilization(floorplan, settings):
     design = floorplan.get()
     target = number_setting(settings, "TARGET_UTILIZATION")
-    scan_master = design.db.findMaster(SCAN_FLOP)
-    if scan_master is None:
-        raise CheckError(f"{SCAN_FLOP} is not in the libraries of the database")
-    scan_area = scan_master.getWidth() * scan_master.getHeight()
 
     cells = 0
     macros = 0
-    flops = 0
+    flops = {}
     ties = 0
     tie_area = 0
     for inst in design.block.getInsts():
@@ -308,10 +303,8 @@ def check_utilization(floorplan, settings):
             tie_area += area
             continue
         if is_flop(master):
-            flops += 1
-            cells += scan_area
-        else:
-            cells += area
+            flops[name] = flops.get(name, 0) + 1
+        cells += area
 
     keepout = find_keepout(design)
     keepout_area = (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
@@ -320,10 +313,11 @@ def check_utilization(floorplan, settings):
     utilization = (cells + macros) / (core_area - keepout_area)
     with_ties = (cells + macros + tie_area) / (core_area - keepout_area)
     passed = (abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9
-              and abs(target - UTILIZATION) < 1e-9 and flops > 0)
+              and abs(target - UTILIZATION) < 1e-9 and len(flops) > 0)
+    flop_list = ", ".join(f"{count} {name}" for name, count in sorted(flops.items()))
     check("utilization", passed,
           f"{100 * utilization:.2f}% against {100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f}"
-          f" (cells {cells / square:,.0f} um2 with {flops} flops as {SCAN_FLOP},"
+          f" (cells {cells / square:,.0f} um2 with flops {flop_list or 'none'},"
           f" macros {macros / square:,.0f} um2, core {core_area / square:,.0f} um2"
           f" less keep-out {keepout_area / square:,.0f} um2; {ties} ties of {tie_area / square:,.0f} um2"
           f" left out, {100 * with_ties:.2f}% with them; TARGET_UTILIZATION {target:g})")

@@ -71,6 +71,26 @@ elif case == "keepout_metal3_open":
         if obstruction.getBBox().getTechLayer() == metal3:
             odb.dbObstruction_destroy(obstruction)
 
+elif case == "upsized":
+    # Every cell that has a larger drive strength with the same pins takes
+    # the largest, flops included.
+    masters = {master.getName(): master for lib in design.db.getLibs() for master in lib.getMasters()}
+
+    def pins(master):
+        return sorted(mterm.getName() for mterm in master.getMTerms())
+
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        base = name.rsplit("_", 1)[0]
+        if not master.isCore() or name.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
+            continue
+        choices = [other for other_name, other in masters.items()
+                   if other_name.rsplit("_", 1)[0] == base and pins(other) == pins(master)]
+        largest = max(choices, key=lambda other: other.getWidth())
+        if largest.getWidth() > master.getWidth():
+            inst.swapMaster(largest)
+
 elif case == "balanced":
     # Scan insertion moves flops between group clocks until the groups are
     # even. Here ungated flops are moved one at a time from the largest group
@@ -202,6 +222,11 @@ for case in rotated_macro cell_in_keepout pad_wrong_side keepout_metal3_open; do
     || cat "$work/$case.edit.log"
 done
 moved_cell=$(sed -n 's/^moved //p' "$work/cell_in_keepout.edit.log")
+
+openroad_python "$work/edit.py" "$floorplan" "$work/upsized.odb" upsized > "$work/upsized.edit.log" \
+  || cat "$work/upsized.edit.log"
+run_check "$work/upsized.log" "$work/upsized.odb" "$placed" "$config"
+expect_fail "upsized cells" "$work/good.log" "$work/upsized.log" $? "utilization:.*flops [0-9]+ sg13g2_sdfrbpq_2"
 
 run_check "$work/rotated_macro.log" "$floorplan" "$work/rotated_macro.odb" "$config"
 expect_fail "rotated macro" "$work/good.log" "$work/rotated_macro.log" $? "macro orientation:.*R90"

@@ -65,19 +65,28 @@ run_check() {
     > "$work/$case.log" 2>&1
 }
 
+# The report must end in the verdict that the run printed.
+verdict_in_report() {
+  local case=$1 verdict
+  verdict=$(grep -m1 '^SHIFT IR \(PASS\|FAIL\)' "$work/$case.log")
+  [ -n "$verdict" ] && [ "$(tail -n 1 "$work/$case/shift_ir_report.txt" 2> /dev/null)" = "$verdict" ]
+}
+
 expect_fail() {
   local case=$1 status=$2 pattern=$3 edit=$4
-  if [ "$status" -ne 0 ] && grep -qE "^SHIFT IR FAIL: $pattern" "$work/$case.log"; then
-    report PASS "$case" "$edit$(grep '^SHIFT IR FAIL' "$work/$case.log")"
-  else
+  if [ "$status" -eq 0 ] || ! grep -qE "^SHIFT IR FAIL: $pattern" "$work/$case.log"; then
     report FAIL "$case" "the check did not fail as expected (exit $status)"
+  elif ! verdict_in_report "$case"; then
+    report FAIL "$case" "the report does not end in the verdict"
+  else
+    report PASS "$case" "$edit$(grep '^SHIFT IR FAIL' "$work/$case.log" | cut -c1-220)"
   fi
 }
 
 # GOOD INPUT
 run_check good "$database" "$parasitics"
 status=$?
-if [ "$status" -eq 0 ] && grep -q '^SHIFT IR PASS' "$work/good.log"; then
+if [ "$status" -eq 0 ] && grep -q '^SHIFT IR PASS' "$work/good.log" && verdict_in_report good; then
   report PASS "database as given" "$(grep '^SHIFT IR PASS' "$work/good.log")"
 else
   report FAIL "database as given" "$(grep -m1 'FAIL' "$work/good.log")"
@@ -94,11 +103,13 @@ else
 fi
 
 DUMP=$work/garbled.vcd run_check garbled "$database" "$parasitics"
-expect_fail garbled $? 'the dump could not be cut' ""
-grep -m1 'cannot read' "$work/garbled/windows.log" | sed 's/^/     /'
+expect_fail garbled $? 'the dump could not be cut.*cannot read' ""
 
-run_check missing "$database" "$work/missing.spef"
-expect_fail missing $? 'cannot read .*missing.spef' ""
+DUMP=$work/missing.vcd run_check missing_dump "$database" "$parasitics"
+expect_fail missing_dump $? 'no activity dump at .*missing.vcd' ""
+
+run_check missing_spef "$database" "$work/missing.spef"
+expect_fail missing_spef $? 'cannot read .*missing.spef' ""
 
 echo
 if [ "$failures" -eq 0 ]; then

@@ -8,27 +8,14 @@ read_spef $::env(IR_SPEF)
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
 
-# POWER PER WINDOW
-# Each window is a run of whole shift cycles, and the one with the highest
-# core power is taken as the peak. The pads' power is the last group of the
-# six (total, sequential, combinational, clock, macro, pad) and is left out.
-set peak_window ""
-set peak_power 0.0
-foreach window [lsort [glob -directory $::env(IR_WINDOWS) window_*.vcd]] {
-  read_vcd -scope $::env(IR_SCOPE) $window
-  set groups [sta::design_power $scene]
-  if { [llength $groups] != 24 } {
-    error "design_power gave [llength $groups] figures, 24 expected"
-  }
-  set power [expr { [lindex $groups 3] - [lindex $groups 23] }]
-  puts [format "Window %s: %.2f mW" [file tail $window] [expr { 1e3 * $power }]]
-  if { $power > $peak_power } {
-    set peak_power $power
-    set peak_window $window
-  }
+# PEAK WINDOW
+read_vcd -scope $::env(IR_SCOPE) $::env(IR_PEAK)
+set groups [sta::design_power $scene]
+if { [llength $groups] != 24 } {
+  error "design_power gave [llength $groups] figures, 24 expected"
 }
-read_vcd -scope $::env(IR_SCOPE) $peak_window
-puts [format "Peak window: %s, %.2f mW" [file tail $peak_window] [expr { 1e3 * $peak_power }]]
+puts [format "Peak window: %s, %.3f mW" [file tail $::env(IR_PEAK)] \
+  [expr { 1e3 * ([lindex $groups 3] - [lindex $groups 23]) }]]
 report_power
 report_activity_annotation
 
