@@ -62,4 +62,13 @@ centre gap   0.017 mm2 (0.63)        0.025 mm2 (0.15)
 east strip   0.131 mm2 (0.16)        0.528 mm2 (0.64)
 ============ ======================= =======================
 
+Trial 3 reached 0 overflow, and setup repair on the global routes took the worst path from -1.319 to -0.733 ns (128 endpoints, TNS -57.6 ns). Hold repair then found 939 endpoints, mostly scan inputs (SCD) that read up to -1.06 ns at fast with global-route parasitics against +0.04 ns after the tree, and after 470 iterations its incremental routes stopped the step::
+
+    [INFO RSZ-0046] Found 939 endpoints with hold violations.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Global routing now repairs setup, slew and capacitance only (``flow/scripts/post_global_route.tcl``), and hold is left to the repair on the routed database, whose parasitics are extracted. Run ``route-2`` is trial 3 with that step, routed to the end.
+
+The worst path at global route reads ET0 (``u_bank0``) into its capture row in channel 1. The tree step had hung the SRAM's clock pin on a buffer 1,381 um away, chosen by its lead over the latest leaf of any group, and the capture row belongs to another group whose leaves came 0.2 ns earlier. Routed round the macro rows, that clock wire comes late. ``post_cts.tcl`` now measures the lead from the capture row's own clock, searches every group's tree and counts a driver outside the pin's channel at five times its vertical distance. That change came after route-2 and was judged at the clock tree only (trials 4 and 5).
+
 Clock arrivals in func at slow after the tree of trial 3 (placement parasitics): ``clk`` pad output 0.42 ns, group mux outputs 0.79 to 0.82 ns, register clock pins 2.73 to 3.26 ns. Route-1 read 5.28 to 7.54 ns at sign-off.

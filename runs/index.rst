@@ -11,9 +11,12 @@ place-stitch       0febdee       placement 0.00         0.00       n/a       24.
 grt-trial          94c9d78       global rt -2.17        -185.03    n/a       0        n/a     n/a      first_global_route.rst
 route-pilot        f876915+      sign-off  -3.98        -685.6     -0.56     0        4,044   1.23 mm2 route_pilot.rst
 route-1            4b1869c       sign-off  -2.82        -662.1     -0.46     0        141     1.29 mm2 route_1.rst
+closure-trial-1    d3ae2ad-      global rt n/a          n/a        n/a       155      n/a     n/a      closure_1.rst
+closure-trial-2    d3ae2ad-      global rt n/a          n/a        n/a       1        n/a     n/a      closure_1.rst
+closure-trial-3    d3ae2ad       global rt -0.733       -57.6      n/a       0        n/a     1.21 mm2 closure_1.rst
 ================== ============= ========= ============ ========== ========= ======== ======= ======== =============================
 
 Area is standard-cell area with flops counted as scan flops.
 Overflow at placement is the placer's estimate of overflowed routing tiles; at global route and later it is the global router's overflow.
 At sign-off, WNS and TNS are setup at the slow corner in func, hold is the worst of every mode and corner, DRC counts the kit deck's markers and area is the cell area after routing.
-``route-pilot`` ran from the flow scripts of f876915 with stage settings that landed in the next commit.
+``route-pilot`` ran from the flow scripts of f876915 with stage settings that landed in the next commit. The closure trials 1 and 2 ran steps of d3ae2ad before it was complete (their differences are in the record), and trial 3 is d3ae2ad itself, judged at global route. Their area is the cell area after the clock tree.

@@ -81,13 +81,17 @@ balance_pass $test_roots $group_roots
 balance_pass $test_roots $group_roots
 
 # SRAM CLOCK PINS
-# Each SRAM goes onto a net of its own group's tree, 0.4 to 1.0 ns ahead of
-# the leaves. The early clock gives the 7.45 ns read back some of the wire
-# delay to its capture row, and it takes up part of the SRAM's hold time of
-# about 1 ns on its inputs, whose setup has room to spare. Only nets that
-# buffers drive are taken, so no SRAM sits behind a clock gate, and a net
-# keeps to the fanout limit of 8. Two more balance passes then make up for the
-# SRAM loads, which the balance leaves out.
+# Each SRAM goes onto a tree net 0.4 to 1.0 ns ahead of the registers that
+# capture its read data. The early clock gives the 7.45 ns read back some of
+# the wire delay to its capture row, and it takes up part of the SRAM's hold
+# time of about 1 ns on its inputs, whose setup has room to spare. The capture
+# rows can belong to another shift group than the SRAM's own clock net, and
+# one group's leaves came 0.2 ns later than the capture row's, so every
+# group's tree is searched and the lead counts from the capture row. In func
+# and capture the groups are one clock, and in shift the SRAMs are idle. Only
+# nets that buffers drive are taken, so no SRAM sits behind a clock gate, and
+# a net keeps to the fanout limit of 8. Two more balance passes then make up
+# for the SRAM loads, which the balance leaves out.
 proc tree_nets { net } {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -99,21 +103,54 @@ proc tree_nets { net } {
   return $nets
 }
 
+# Earliest clock arrival at the registers behind a net, through buffers and
+# inverters.
+proc capture_arrival { net } {
+  set earliest 1e9
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_(buf|inv)_} $master] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          set earliest [expr { min($earliest, [capture_arrival [$output getNet]]) }]
+        }
+      }
+    } elseif { [string match sg13g2_*df* $master] } {
+      set pin [sta::find_pin "[$inst getName]/CLK"]
+      set earliest [expr { min($earliest, [get_property $pin arrival_max_rise]) }]
+    }
+  }
+  return $earliest
+}
+
 set_case_analysis 1 [get_ports test_mode]
-set leaf_arrival -1e9
+set candidates {}
 foreach root $group_roots {
-  set leaf_arrival [expr { max($leaf_arrival, [clock_balance::measure $root]) }]
+  lappend candidates {*}[tree_nets $root]
 }
 foreach inst [$block getInsts] {
   set property [odb::dbStringProperty_find $inst clock_net]
   if { $property eq "NULL" } {
     continue
   }
+  set leaf_arrival 1e9
+  foreach iterm [$inst getITerms] {
+    if { [string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+      set leaf_arrival [expr { min($leaf_arrival, [capture_arrival [$iterm getNet]]) }]
+    }
+  }
+  if { $leaf_arrival >= 1e9 } {
+    utl::error FLW 911 "No register captures the read data of [$inst getName]."
+  }
   set clock_pin [$inst findITerm A_CLK]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e12
-  foreach net [tree_nets [$block findNet [$property getValue]]] {
+  foreach net $candidates {
     set source [clock_balance::driver $net]
     set loads [expr { [llength [$net getITerms]] - 1 }]
     if { $loads >= 8 || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]] } {
@@ -123,19 +160,25 @@ foreach inst [$block getInsts] {
     if { $lead < 0.4 || $lead > 1.0 } {
       continue
     }
+    # A driver outside the pin's channel reaches it only round the macro
+    # rows, so its distance counts five times.
     lassign [$source getAvgXY] found source_x source_y
-    set distance [expr { abs($source_x - $pin_x) + abs($source_y - $pin_y) }]
+    set rise [expr { abs($source_y - $pin_y) }]
+    if { $rise > [ord::microns_to_dbu 150] } {
+      set rise [expr { 5 * $rise }]
+    }
+    set distance [expr { abs($source_x - $pin_x) + $rise }]
     if { $distance < $best_distance } {
       set best $net
       set best_distance $distance
     }
   }
   if { $best eq "" } {
-    utl::error FLW 910 "No clock net of [$property getValue] can take [$inst getName]/A_CLK."
+    utl::error FLW 910 "No clock tree net can take [$inst getName]/A_CLK."
   }
   $clock_pin connect $best
-  puts [format "SRAM clock [$inst getName]/A_CLK on [$best getName], %.0f um from its driver" \
-    [ord::dbu_to_microns $best_distance]]
+  puts [format "SRAM clock [$inst getName]/A_CLK on [$best getName], weighted distance %.0f um,\
+    capture row clocked at %.3f ns" [ord::dbu_to_microns $best_distance] $leaf_arrival]
 }
 set_case_analysis 0 [get_ports test_mode]
 
