@@ -207,46 +207,48 @@ Each side offers die - 2 x (140 + 180) = 2,485 um of pad row between the corner 
 Macros
 ~~~~~~
 
-Macros are never rotated, so their pins (all on one long edge, Metal2) face a channel and their Metal4 supply stripes cross the Metal5 straps. In each row the east macro ends at the keep-out's west edge and the west macro stands 200 um further west (the centre gap). Row 1 touches the north core edge, and rows 2 and 3 stand back to back, 30 um apart. Coordinates are lower-left corners in the core before the flow snaps them to the row and site grid.
+Macros are never rotated, so their pins (all on one long edge, Metal2) face a channel and their Metal4 supply stripes cross the Metal5 straps. In each row the east macro ends at the keep-out's west edge and the west macro stands 200 um further west (the centre gap). Row 1 touches the north core edge, and rows 2 and 3 stand back to back, 30 um apart. Coordinates are lower-left corners, measured from the core's lower-left corner.
 
 ===== ========================================== =========== =========== ==========
 Row   Macros                                     Orientation y           Pins face
 ===== ========================================== =========== =========== ==========
-1     ``u_error_terms`` banks 0, 1 (ET0, ET1)    R0          2,088.54 um channel 1
-2     ``u_error_terms`` banks 2, 3 (ET2, ET3)    MX          1,452.08 um channel 1
-3     ``u_error_terms`` banks 4, 5 (ET4, ET5)    R0          1,085.62 um channel 2
-4     ``u_trace`` banks 0, 1 (TR0, TR1)          MX          499.16 um   channel 2
-table ``u_point_table`` bank, at x = 2,008.36 um MX          0           east strip
+1     ``u_error_terms`` banks 0, 1 (ET0, ET1)    R0          2,143.26 um channel 1
+2     ``u_error_terms`` banks 2, 3 (ET2, ET3)    MX          1,504.44 um channel 1
+3     ``u_error_terms`` banks 4, 5 (ET4, ET5)    R0          1,137.78 um channel 2
+4     ``u_trace`` banks 0, 1 (TR0, TR1)          MX          548.10 um   channel 2
+table ``u_point_table`` bank, at x = 2,068.80 um MX          0           east strip
 ===== ========================================== =========== =========== ==========
 
-Every macro has a 40 um halo. The row stack is 4 x 336.46 + 300 + 30 + 250 = 1,926 um, which leaves 499 um for the south region. Signals cross macros on Metal5 only. ET4 and ET5 data, the lane results and the corrected values cross the rows through the central gap and the side strips, each through a pipeline register, and the term prefetch and the write latency budget absorb those cycles.
+The west macros stand at x = 218.88 um and the east macros at x = 1,203.36 um, in the core of 2,485.44 um as placed (closure trial 3).
+
+Every macro has a 40 um halo. The row stack is 4 x 336.46 + 300 + 30 + 250 = 1,926 um, which leaves 548 um for the south region in the 2,486 um core. Signals cross macros on Metal5 only, which runs east-west, so every north-south route between channels passes the centre gap or a side strip. The lane results, the terms and the corrected values reach the correction engine east-west along the channels and the south region. The term write data, addresses and enables of ET0-3 come from channel 2 and cross rows 2 and 3 in the centre gap, and the RTL has no register at that crossing.
 
 Regions
 ~~~~~~~
 
-The cell areas are estimates by unit at LANES=4. Placeable area leaves out halos, macros and the keep-out.
+The first table held estimates by unit at LANES=4. The placed figures below come from closure trial 3 (``make region-density``, rows area as placeable area), with the route-1 placement for comparison. The correction engine alone is 0.458 mm2 of cells, against the 0.255 mm2 estimated for the whole east strip, because its four 28x28 multipliers grew with the scan flops and the repair.
 
-============ =================================== ========= ================ =======
-Region       Bounds in the core                  Placeable Cells (estimate) Density
-============ =================================== ========= ================ =======
-west strip   x 0 to 231, y 459 to 2,425 um       0.454 mm2 0.050 mm2        11%
-south region x 0 to 1,940, y 0 to 459 um         0.891 mm2 0.400 mm2        45%
-channel 1    x 271 to 1,940, y 1,829 to 2,049 um 0.367 mm2 0.050 mm2        14%
-channel 2    x 271 to 1,940, y 876 to 1,046 um   0.284 mm2 0.040 mm2        14%
-east strip   x 1,980 to 2,425, y 0 to 1,940 um   0.760 mm2 0.255 mm2        34%
-central gap  x 1,096 to 1,116 um, rows 1 to 4    0.028 mm2 0.005 mm2        18%
-============ =================================== ========= ================ =======
+============ ============================ ================ ================ ================
+Region       Placeable rows (trial 3)     Cells, estimate  Cells, route-1   Cells, trial 3
+============ ============================ ================ ================ ================
+west strip   0.480 mm2                    0.050 mm2 (11%)  0.133 mm2 (18%)  0.006 mm2 (1%)
+south region 0.901 mm2                    0.400 mm2 (45%)  0.450 mm2 (53%)  0.374 mm2 (41%)
+channel 2    0.311 mm2                    0.040 mm2 (14%)  0.186 mm2 (65%)  0.127 mm2 (41%)
+channel 1    0.398 mm2                    0.050 mm2 (14%)  0.207 mm2 (56%)  0.039 mm2 (10%)
+centre gap   0.164 mm2 (beside the rows)  0.005 mm2 (18%)  0.017 mm2 (63%)  0.025 mm2 (15%)
+east strip   0.830 mm2                    0.255 mm2 (34%)  0.131 mm2 (16%)  0.528 mm2 (64%)
+============ ============================ ================ ================ ================
 
 The contents follow the data flow:
 
-* West strip: capture of channels 0 and 1 and the write sides of their FIFOs, next to their pads.
-* South region: capture of channels 2 and 3, the FIFO read sides, NCO, window, lanes and sequencer, next to both ADC edges.
-* Channel 1: the ET0-3 read registers and the term buffer only, because 300 um less two 40 um halos leaves 220 um of placeable height.
-* Channel 2: the ET4-5 read registers and the trace read and write registers.
-* East strip: the correction engine beside rows 2 and 3, with SPI and the registers below it next to their pads, and the point table in the south-east corner between the sequencer and the registers.
-* Central gap: the pipeline registers of the signals that cross the rows.
+* West strip: capture of channels 0 and 1, next to their pads. The centre gap took 100 um of it.
+* South region: capture of channels 2 and 3, the FIFOs, NCO, window, lanes and sequencer, next to both ADC edges.
+* Channel 1: the ET0-3 read registers.
+* Channel 2: the ET4-5 read registers, the trace read and write registers and the clock cluster on the centre gap.
+* East strip: the whole correction engine, placed there by a region that steers global placement (``flow/scripts/place_regions.tcl``), with SPI and the registers next to their pads, and the point table in the south-east corner.
+* Centre gap: 200 um wide, for the about 180 nets (term write data, addresses and enables of ET0-3) that cross rows 2 and 3 between the channels.
 
-The south region is the densest. Its 45% leaves room for clock buffers, repair and hold buffers under the platform's placement density of 0.65.
+The east strip is now the densest region. Route-2 showed that at 0.64 its Metal2 is short of tracks for detailed routing (``runs/route_2.rst``), so its density is the next thing to lower.
 
 Power grid
 ~~~~~~~~~~
