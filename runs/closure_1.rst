@@ -72,3 +72,5 @@ Global routing now repairs setup, slew and capacitance only (``flow/scripts/post
 The worst path at global route reads ET0 (``u_bank0``) into its capture row in channel 1. The tree step had hung the SRAM's clock pin on a buffer 1,381 um away, chosen by its lead over the latest leaf of any group, and the capture row belongs to another group whose leaves came 0.2 ns earlier. Routed round the macro rows, that clock wire comes late. ``post_cts.tcl`` now measures the lead from the capture row's own clock, searches every group's tree and counts a driver outside the pin's channel at five times its vertical distance. That change came after route-2 and was judged at the clock tree only (trials 4 and 5).
 
 Clock arrivals in func at slow after the tree of trial 3 (placement parasitics): ``clk`` pad output 0.42 ns, group mux outputs 0.79 to 0.82 ns, register clock pins 2.73 to 3.26 ns. Route-1 read 5.28 to 7.54 ns at sign-off.
+
+``placement_trial3.png`` shows the placement of trial 3: the correction engine fills the east strip below the keep-out, the lanes and FIFOs the south region, and channel 1 holds little beyond the ET0-3 read registers.

@@ -2,65 +2,67 @@
 
 Hammerhead-IFR is the IF detector and error-correction chip of a two-port vector network analyzer, in IHP SG13G2. It takes four 14-bit receivers (a1, b1, a2, b2) from a DDR ADC at 50 MS/s, mixes each against a shared NCO, waits until 16-sample block sums agree, accumulates a windowed dwell, and applies six-term error correction in block floating point. The corrected S-parameters go to an on-chip trace that the host reads over SPI, while a four-phase handshake steps the synthesizer through the sweep. The chip is one flat level, `hammerhead`, with its 71-pad ring, nine SRAM macros and a 103 MHz core.
 
-![Routed design, signal routing on Metal2 to Metal5](runs/layout.png)
+![Routed design of run route-1, signal routing on Metal2 to Metal5](runs/layout.png)
 
 ## Targets and results
 
-The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/`. Layout and timing figures are from run `route-1`: the frozen RTL (9b69669) built with the flow of 4b1869c and judged by one whole `signoff run`, whose verdict and open items are in `runs/route_1.rst` and `signoff/pending`.
+The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/` (`runs/index.rst` lists them). The last whole `signoff run` is `route-1` (frozen RTL 9b69669, flow 4b1869c, verdict SIGNOFF FAIL, `runs/route_1.rst`). The flow changes since then (correction engine placed in the east strip, clock mux cluster, 200 um centre gap, chains ending at their pads, setup-only repair at global route) were judged at placement, clock tree and global route in the closure trials (`runs/closure_1.rst`), and run `route-2` takes trial 3 through detailed routing (`runs/route_2.rst`). Route-2 has not been through a whole `signoff run`.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Logic cells (buffers and ties aside) | planned 31,000; at most 93,000 (1.5 x the locked 62,000) | 51,386 at LANES=2 (55,957 at LANES=4) | place-scan-3, synth-lanes | 0febdee, 843f2c5 |
-| Utilization at floorplan, scan flops in | 53% | 53.06% | route-1, `make check-floorplan` | 4b1869c |
-| Core and die | core-limited, square | core 2,486 um (2,485.4 as placed), die 3,186 um, 10.151 mm2 | route-1 | 4b1869c |
-| Setup, func and capture, slow, 5% OCV | no negative slack | -2.82 ns, 676 endpoints | route-1 | 4b1869c |
+| Utilization at floorplan, scan flops in | 53% | 52.36% with the netlist's own flop cells (53.06% with every flop counted as `sg13g2_sdfrbp_1`) | closure-trial-3, `make check-floorplan` | 28a9fdb |
+| Core and die | core-limited, square; die at most 10,150,596 um2 | core 2,486 um (2,485.4 as placed), die 3,186 um, 10,150,596 um2 | route-1 | 4b1869c |
+| Setup, func and capture, slow, 5% OCV | no negative slack | -2.82 ns, 676 endpoints (route-1 sign-off); -0.75 ns, 128 endpoints at global route (trial 3, global-route parasitics) | route-1, closure-trial-3 | 4b1869c, d3ae2ad |
 | Hold, func, slow and fast | no negative slack | -0.42 ns slow, -0.46 ns fast (212 endpoints) | route-1 | 4b1869c |
-| Setup and hold, shift | no negative slack | scan_out[5] -1.22 ns; hold -0.34 ns at scan inputs, fast | route-1 | 4b1869c |
+| Setup and hold, shift | no negative slack | scan_out[5] -1.22 ns; hold -0.34 ns at scan inputs, fast (route-1); shift setup +0.40 ns after the tree (trial 3) | route-1, closure-trial-3 | 4b1869c, d3ae2ad |
+| Latest clock leaf, func, slow | 3.0 ns (own aim) | 5.81 ns (route-1 tree); 3.26 ns after the tree of trial 3, placement parasitics | route-1, closure-trial-3 | 4b1869c, d3ae2ad |
 | Shift group offsets (R9) | at least 3 ns a step at fast | 5.22 and 3.89 ns (slow 11.54 and 9.16 ns) | route-1, `make group-offsets` | 4b1869c |
-| Static IR drop, func workload | 1.6% at the workload's power (2% at 1.25 times peak) | VDD 0.47%, VSS 0.45% at 53.7 mW | route-1, `signoff` power and ir | 4b1869c |
-| Static IR drop, shift | 2% at 1.25 times peak | VDD 1.13%, VSS 0.90% (peak window 95.2 mW) | route-1, `make shift-ir` | 4b1869c |
+| Static IR drop, func, 1.25 x peak | 2% per rail | VDD 0.87%, VSS 1.04% (peak window 64.51 mW, estimate) | route-1, `make func-ir` | 28a9fdb |
+| Static IR drop, func workload | 1.6% at the workload's power | VDD 0.47%, VSS 0.45% at 53.7 mW | route-1, `signoff` power and ir | 4b1869c |
+| Static IR drop, shift, 1.25 x peak | 2% per rail | VDD 1.12%, VSS 0.90% (peak window 95.24 mW, estimate) | route-1, `make shift-ir` | 28a9fdb |
 | Hold buffers | under 8% of cell area | 3.38% | route-1, `make hold-buffers` | 4b1869c |
-| Shift groups | a third of the flops within one, none above 40% | 2,547 / 2,547 / 2,547 (33.3% each) | route-1, `make check-floorplan` | 4b1869c |
+| Shift groups | a third of the flops within one, none above 40% | 2,547 / 2,547 / 2,547 (33.3% each) | closure-trial-3, `make check-floorplan` | d3ae2ad |
 | Scan chains | six, equal within one flop | 1,273 or 1,274 flops; shift simulation passes on the final netlist | route-1, `make scan-sim` | 4b1869c |
-| Lost samples, every receiver at 50 MS/s | 0 | 0 | route-1, `signoff` bench | 9b69669 |
-| Write latency, dwell end to trace write | at most 120 cycles | 100 | route-1, `signoff` bench | 9b69669 |
-| Settle latency, block end to first dwell sample | at most 8 cycles | 3 | route-1, `signoff` bench | 9b69669 |
-| Bench on RTL and on both netlists | every run passes | pass (gatesim 14 of 14) | route-1 | 4b1869c |
-| Coverage | 90% of lines and of branches | pass | route-1 | 9b69669 |
-| Mutants | 85% of 30, 70% of 20 in control | pass | route-1 | 9b69669 |
-| DRC and LVS | clean | DRC 141 markers, all at the pad straps (fixed in 20d09d4, not yet rerun); LVS passes | route-1 | 4b1869c |
+| Lost samples, every receiver at 50 MS/s | 0 | 0, from the bench's pin monitors, and LOST agrees | verify | 113ceb5 |
+| Write latency, dwell end to trace write | at most 120 cycles | 100, from the pin monitors, and LATENCY agrees | verify | 113ceb5 |
+| Settle latency, block end to first dwell sample | at most 8 cycles | 3, from the pin monitors, and LATENCY agrees | verify | 113ceb5 |
+| Bench on RTL and on both netlists | every run passes | RTL pass (verify); netlists pass (gatesim 14 of 14, route-1) | verify, route-1 | 113ceb5, 4b1869c |
+| Coverage | 90% of lines and of branches | 100% lines, 98.99% branches | verify | 113ceb5 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | verify | 113ceb5 |
+| DRC and LVS | clean | DRC 141 markers, all at the pad straps (fixed in 20d09d4, not yet through the deck); LVS passes | route-1 | 4b1869c |
+
+`verify` is `make verify` (`signoff run --only lock,design,bench,coverage,mutants`) on the frozen RTL with the bench of 113ceb5.
 
 ## Status
 
-RTL freeze is declared at commit 9b69669. From there on an RTL change needs a reason from a report, a review or a failing test. At 53% utilization the frozen netlist gives a core of 2,486 um and a die of 3,186 um (die area 10,150,596 um2).
+RTL freeze is declared at commit 9b69669, and the RTL has not changed since. At 53% utilization the frozen netlist gives a core of 2,486 um and a die of 3,186 um (die area 10,150,596 um2, the specification's outline goal).
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan with the derived sizes and budgets (`doc/plan.rst`) and the review table (`doc/design_review.rst`).
+- Specification (`doc/interface.rst`), plan with the derived sizes and budgets (`doc/plan.rst`), review table (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
 - Bit-exact reference model with 35 self-tests, and the generated test data in `tests/cases/`.
 - Full RTL at LANES=2, chosen at the first synthesis (`runs/first_synthesis.rst`), frozen at 9b69669.
-- Self-checking top-level testbench of seven runs. The bench, coverage, mutant and gate-level simulation checks of `signoff` pass.
-- The flow from RTL to GDS with seal ring and fill, from make (`make gds`), and the hand-off views (`make handoff`: GDS, netlist, SPEF, mode SDCs, chain definitions, abstract LEF and a timing view per corner).
-- One whole `signoff` run (`route-1`), verdict SIGNOFF FAIL. Passed: lock, design, size, structure, crossings, equiv, rtl, bench, gatesim, coverage, mutants, placement, macros, grid, antenna, parasitics, corners, power, ir, sdc.
-- The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets (`scripts/check_floorplan.py`), placed-design checks (`flow/scripts/check_placed.tcl`), scan shift simulation on the final netlist (`tests/scan/`), four-state reset check (`tests/four_state/`), shift IR (`scripts/shift_ir.sh`), hold-buffer area (`scripts/hold_buffers.py`), top layer of signal wires (`scripts/check_top_layer.tcl`) and the shift group offsets (`scripts/group_offsets.tcl`).
+- Self-checking top-level testbench of seven runs. Its figures come from monitors on the pins, and the chip's LOST and LATENCY registers must agree with them. The bench, coverage and mutant checks of `signoff` pass (`runs/mutants.rst`).
+- The flow from RTL to GDS with seal ring and fill, from make (`make gds`), and the hand-off (`make handoff HANDOFF_RUN=<run>`: GDS, netlists with and without supplies, abstract LEF, Liberty and SPEF per corner, SDC per mode, pinout, chain definitions and both IR reports, each read back once by a tool that uses it, with a manifest). Built and read back on route-1 (`runs/handoff_route1.rst`).
+- Floorplan by data flow: the correction engine is steered into the east strip, the group clock muxes and delay lines form one fixed cluster, and the centre gap is sized from its crossing count (`runs/closure_1.rst`, `make region-density`).
+- The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets, placed-design checks, scan shift simulation on the final netlist, four-state reset check, func IR and shift IR at 1.25 times peak, hold-buffer area, top layer of signal wires and the shift group offsets.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup and hold in every mode (`slack`), slew and capacitance (`electrical`) and four clock items (`clocks`). The causes are long north-south routes that must pass the centre gap or a side strip, because Metal5 is the only layer over the SRAMs and runs east-west, and a clock tree with 5.8 ns of insertion delay whose delay-line outputs and some balance buffers drive long wires. A scripted repair on the routed database took the pilot from -3.93 to -0.575 ns and cleared hold, but is not yet part of the flow (`runs/route_1.rst`).
-- `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes.
-- DRC: 141 markers at the pad straps (TopVia2 arrays laid twice, one TopMetal2 notch, straps without slots). The fixes in 20d09d4 were checked on the pad ring only.
-- `constrained:views` and `exceptions:paths` failed on `route-1` because the reserved pads' new nets hold the bond pad, which has no Liberty view, and because `scan_out` is now held low in `func`. Commit 897b5d3 adds a pin-only view of the bond pad and drops the two `scan_out` exceptions. These two items have not been run again.
-- Grid and pad-ring DRC fixes (bond pads overlapping the pad pin strip, straps cut around same-net stripes and split into slotted fingers) are committed after `route-1` and have run only through the floorplan stage.
+- Timing is not closed (`slack`, `electrical`, `clocks`). Route-1's misses came from the correction engine spread over the whole core and a 5.8 ns clock tree. With the engine in the east strip and the clock cluster, setup met at placement and after the tree and reads -0.75 ns at global route, where the worst paths are SRAM reads whose clock pin hangs on a distant buffer. A change to that choice is committed after route-2 and judged at the clock tree only. Hold is left to the repair on the routed database (`flow/scripts/route_eco.tcl`, `make eco`), which has run on route-1 only.
+- Route-2's detailed route and sign-off state are in `runs/route_2.rst`. No whole `signoff run` has been made since route-1, so the DRC fix of 20d09d4, the bond pad's Liberty view and the removed `scan_out` exceptions (`constrained:views`, `exceptions:paths`) are still unproven.
+- `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the best verdict the design can reach is SIGNOFF OPEN.
+- The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The 200 um centre gap carries them, but the RTL has no register there.
 - Four mutants survive in the all draw and three in control; `runs/mutants.rst` explains each. `hh_delay_line` and `hh_clock_mux` are kept out of the mutant draw, with the reason in `signoff/hammerhead.toml`.
-- The bench accepts `correction_flag` when a direction is written with the settling or lost-lock code, where the specification raises it only for the zero-reference and overflow codes. The RTL follows the specification, but the check is looser than it should be.
-- The floorplan check counts every flop at the area of `sg13g2_sdfrbp_1`, so its utilization figure is slightly conservative.
+- The func IR figure simulates 64 of the 512 points of the sweep; every power and drop figure of both IR reports rests on the typical Liberty only.
 - The cell count is 1.66 times the planned 31,000, mainly the correction engine's four 28x28 multipliers.
 
 ## Using the repository
 
 Required tools, all on the PATH: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off, and `make top-layer` stands in for its `routing:top_layer` item, see Status), `yosys` with `read_slang`, `verilator`, `openroad`, `python3`, `iverilog`, `jq`, `make`, `klayout` (seal ring and fill) and ImageMagick `convert` (pictures), and the IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`. The flow runs OpenROAD-flow-scripts from `$FLOW_HOME`.
 
-The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests and the case check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME it took 31 minutes on 4 threads (commit 897b5d3), and 24.5 minutes on 8 threads at 70f7fd2.
+The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests, the case check and the four-state reset check, and then `signoff run --only lock,design,bench,coverage,mutants` alongside the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME it took 21 minutes with 8 flow threads and 6 sign-off cores (commit c31a839).
 
 | Command | What it does |
 |---|---|
@@ -70,16 +72,17 @@ The test command is `make ci`, which `.ci/run` calls after installing missing De
 | `make verify` | the same with coverage and mutants |
 | `make four-state`, `make scan-sim` | the four-state reset check, and the scan shift simulation on the final netlist |
 | `make synth floorplan place` | the flow through placement, into `build/hammerhead` (`BUILD_DIR`, `FLOW_THREADS`) |
-| `make cts grt route final gds` | the later stages, up to the GDS with seal ring and fill |
-| `make handoff` | the hand-off views in `build/hammerhead/handoff` |
+| `make cts grt route final gds` | the later stages, up to the GDS with seal ring and fill; `make route` includes the repair on the routed database (`make eco`) |
+| `make handoff HANDOFF_RUN=<run>` | the hand-off views in `build/hammerhead/handoff`, read back and listed in a manifest; `make pinout-doc` writes `doc/pinout.rst` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
-| `make shift-ir`, `make hold-buffers`, `make top-layer`, `make group-offsets` | the project's own checks on the final database, each with a `-bad` twin |
+| `make region-density` | placed cell area and density of each floorplan region |
+| `make func-ir`, `make shift-ir`, `make hold-buffers`, `make top-layer`, `make group-offsets` | the project's own checks on the final database, each with a `-bad` twin |
 | `make signoff` | the flow to GDS, the whole sign-off run and every own check; it takes about three hours on 8 threads |
 
 | Folder | Contents |
 |---|---|
-| `doc/` | `plan.rst` (specification, floorplan, clocking, budgets), `interface.rst` (pins, registers, arithmetic), `design_review.rst` |
+| `doc/` | `plan.rst` (specification, floorplan, clocking, budgets), `interface.rst` (pins, registers, arithmetic), `design_review.rst`, `integration.rst`, `pinout.rst` (generated) |
 | `rtl/` | SystemVerilog, one module per file, top `hammerhead` |
 | `tb/` | self-checking top-level testbench (Verilator) |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
