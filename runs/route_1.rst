@@ -92,3 +92,16 @@ shift IR, 1.25 x peak      SHIFT IR PASS, VDD 1.13%, VSS 0.90% (peak 95.2 mW)   
 The group offsets use the flow's nominal extraction (``6_final.spef``). Group 2's edge reaches its flops 25.9 ns after the ``clk`` edge at slow, so its falling edge leaves the group mux about 32 ns after the rise, which keeps about 3 ns from a ``scan_en`` change 25 ns after the last falling ``clk`` edge.
 
 Each own check was also seen to fail on bad inputs. On the pilot database: the shift IR with 33 VDD TopMetal2 stripes removed (2.94%), a garbled activity dump and a missing SPEF; the hold-buffer count with other cells renamed as hold buffers (10.00%), with none named so, and with a missing database. On this run's database: the top-layer check with a TopMetal2 segment or special wire added to a signal net, a port moved off its bond pad and a missing database (``tests/check_top_layer_bad.sh``, BAD INPUTS PASS), and the group offsets with a 20 ns limit, constraints without group clocks, missing parasitics and no limit (``tests/group_offsets_bad.sh``, BAD INPUTS PASS on the pilot). ``make handoff`` built the GDS, netlist, SPEF, mode SDCs, chain definitions, abstract LEF and three timing views from this run in 2 minutes.
+
+Later checks on this database
+-----------------------------
+
+Route-1's database was used again after the run, with the constraints and sign-off configuration of c31a839:
+
+- ``signoff run --only constrained,exceptions -D results=<route-1>``: every item passes, including ``constrained:views`` (the bond pad's pin-only Liberty view) and ``exceptions:paths`` (the two ``scan_out`` exceptions removed), so both pending rows were dropped. The run still reads FAIL only because those rows named items that no longer fail::
+
+    fail pending/paths: nothing fails under the pending row hammerhead:exceptions:paths: remove the row
+    fail pending/views: nothing fails under the pending row hammerhead:constrained:views: remove the row
+
+- ``signoff run --only routing``: ``top_layer`` still counts the 47 signal ports on their TopMetal2 bond pads, so its tool row stays (5 of 6 items pass, wire length 5.92 m).
+- ``make handoff`` and its read-back (``handoff_route1.rst``), and ``make func-ir`` and ``make shift-ir`` (``ir_route1.rst``).
