@@ -32,6 +32,19 @@ export SLEW_MARGIN = 25
 # detours that read up to 337 fF and cost 3 ns of setup.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
+
+# ROUTED DATABASE REPAIR
+# route_eco.tcl repairs func timing on extracted parasitics, scaled for each
+# corner as sign-off scales its extraction, and times every mode before and
+# after. Legalization frees the locked cells around a failing cell within each
+# radius in turn (um).
+export ECO_RC_FACTORS = slow 1.11 fast 0.89
+export ECO_REPORT_SDCS = $(addprefix $(PROJECT_DIR)/constraints/,func.sdc capture.sdc shift.sdc)
+export ECO_SETUP_MARGIN = 0.3
+export ECO_HOLD_AREA_LIMIT = 8
+export ECO_UNLOCK_RADII = 10 25 50 100
 
 # DETAILED ROUTE
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/reserved_pads.tcl

@@ -1,16 +1,18 @@
 CTS_INPUTS = $(FLOW_DIR)/config_route.mk $(addprefix constraints/,func.sdc capture.sdc shift.sdc) \
   $(addprefix $(FLOW_DIR)/scripts/,pre_cts.tcl clock_balance.tcl post_cts.tcl mode_repair.tcl)
-GRT_INPUTS = $(addprefix $(FLOW_DIR)/scripts/,fastroute.tcl global_route.tcl route_layers.tcl)
+GRT_INPUTS = $(addprefix $(FLOW_DIR)/scripts/,fastroute.tcl global_route.tcl route_layers.tcl post_global_route.tcl)
 KLAYOUT_PDK = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEAL_RING = $(BUILD_PATH)/objects/sealring.gds
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route eco final gds
 
 cts: $(RESULTS)/4_cts.odb
 
 grt: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
+
+eco: $(RESULTS)/5_route.odb
 
 final: $(RESULTS)/6_final.odb
 
@@ -31,8 +33,12 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_INPUTS)
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/scripts/reserved_pads.tcl
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+# Timing is repaired on the routed database, which route_eco.tcl then routes
+# again and fills as 5_3_fillcell.odb.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk \
+  $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl reserved_pads.tcl fastroute.tcl route_layers.tcl)
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_3_route_eco
+	$(ORFS) do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
