@@ -3,7 +3,7 @@ Repair on the routed database, tried on route-1
 
 ``make eco`` (``flow/scripts/route_eco.tcl``, the 5_route.odb rule of ``flow/route.mk``) repairs timing on the routed database before fill. It extracts parasitics with OpenRCX, scales them for each corner as sign-off scales its extraction (slow 1.11, fast 0.89, ``ECO_RC_FACTORS``), times func, capture and shift, repairs slew, capacitance, setup (with a 0.3 ns margin) and hold, locks the cells that the repair left alone and legalizes the rest, freeing locked neighbours within 10, 25, 50 and 100 um of a cell that cannot be placed. It then routes again, repairs antennas, fills, and extracts and times every mode again. The earlier draft of this repair failed on route-1 when one new buffer found no place among locked cells (DPL-0036). The stage fails on a router or antenna violation, a failed extraction or a failed legalization.
 
-It was run on a copy of route-1's ``5_2_route.odb`` with the flow of this commit's parent at 4 threads. From its log::
+It was run on a copy of route-1's ``5_2_route.odb`` at 4 threads. The figures below come from a run of an earlier state of the script. The script was edited after that run started, and the run of the committed state on the same database had not finished when this record was written. From the log of the earlier run::
 
     Before ECO, func, slow: setup WNS -2.895 ns, TNS -676.097 ns, hold WNS -0.465 ns, TNS -6.953 ns
     Repair estimate, func, slow: setup WNS -0.147 ns, TNS -0.458 ns, hold WNS 0.040 ns, TNS 0.000 ns
