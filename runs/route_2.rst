@@ -31,14 +31,18 @@ Iteration  Violations     Note
 7          344
 8          320            Metal2 shorts 166, Metal2 spacing 98
 10         247
+12         217
+14         193
+15         147
+16         147            Metal2 shorts 67, Metal2 spacing 35, Metal4 30
 ========== ============== =========================
 
-Route-1 reached zero in its fourth iteration. Route-2 converges much more slowly, and its remaining violations are shorts and spacing on Metal2, which points at pin access in the densest region. The east strip now holds the correction engine at a placed density of 0.64, against 0.16 in route-1, and its Metal2 also carries the vertical routes that the engine's own nets need. Wire length after iteration 8 is 5.58 m (route-1 5.92 m).
+Route-1 reached zero in its fourth iteration. Route-2 converged much more slowly, about 4 to 6 minutes an iteration on one thread at the end, and held at 147 violations for two iterations, so the run was stopped in its 17th iteration. Its remaining violations are mostly shorts and spacing on Metal2, which points at pin access in the densest region. The east strip now holds the correction engine at a placed density of 0.64, against 0.16 in route-1, and its Metal2 also carries the vertical routes that the engine's own nets need. Wire length after iteration 8 is 5.58 m (route-1 5.92 m).
 
 What was not run
 ----------------
 
-Route-2 did not reach fill, the final stage or the GDS in this run, so no ``signoff`` item, no own check and no hand-off view was taken on it. The DRC fixes of 20d09d4, the bond pad's Liberty view and the removed ``scan_out`` exceptions therefore remain unproven.
+Route-2 did not reach fill, the final stage or the GDS, because detailed routing was stopped, so no ``signoff`` item, no own check and no hand-off view was taken on it. The DRC fixes of 20d09d4, the bond pad's Liberty view and the removed ``scan_out`` exceptions therefore remain unproven.
 
 Next
 ----
