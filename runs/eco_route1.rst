@@ -22,3 +22,9 @@ hold WNS          -0.465 ns      +0.040 ns      +0.008 ns
 ================= ============== ============== ==============
 
 Hold is cleared in func and capture at both corners, and setup TNS falls by a factor of six, but the worst setup path comes back after the new route: the repaired long nets of route-1's spread correction engine are routed round the macro rows again, which the estimate of the repair did not see. Shift still misses hold by 0.168 ns at slow on two endpoints. These figures come from the stage's own extraction, not from ``signoff``, and the stage has not yet run on route-2, whose placement removes most of those long nets.
+
+The committed state of the script was then run on the same database. It repaired, legalized and routed again with no router or antenna violation, and its hold buffers came to 3.71% of cell area, but its final route check stopped the stage::
+
+    [ERROR FLW-0944] The ECO route left 0 routing violations, 0 antenna nets or unrouted nets.
+
+The database it wrote on failure holds one net without wires, ``net43329``, between two ``sg13g2_buf_1`` cells that the repair added. The reroute left that net out, so ``make eco``, and with it ``make route`` and ``make signoff``, fails until the stage routes every net that the repair creates. The cause was not found before this record was written.
