@@ -50,7 +50,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Timing is not closed (`slack`, `electrical`, `clocks`). Route-1's misses came from the correction engine spread over the whole core and a 5.8 ns clock tree. With the engine in the east strip and the clock cluster, setup met at placement and after the tree and reads -0.75 ns at global route, where the worst paths are SRAM reads whose clock pin hangs on a distant buffer. A change to that choice is committed after route-2 and judged at the clock tree only. Hold is left to the repair on the routed database (`flow/scripts/route_eco.tcl`, `make eco`), which has run on route-1 only.
+- Timing is not closed (`slack`, `electrical`, `clocks`). Route-1's misses came from the correction engine spread over the whole core and a 5.8 ns clock tree. With the engine in the east strip and the clock cluster, setup met at placement and after the tree and reads -0.75 ns at global route, where the worst paths are SRAM reads whose clock pin hangs on a distant buffer. A change to that choice is committed after route-2 and judged at the clock tree only. Hold is left to the repair on the routed database (`flow/scripts/route_eco.tcl`, `make eco`), which has run on route-1 only. There it cleared hold, but its last check stops it on one net that the repair added and the reroute left without wires, so `make route` and `make signoff` fail at that stage until that is mended (`runs/eco_route1.rst`).
 - Route-2's detailed route and sign-off state are in `runs/route_2.rst`. No whole `signoff run` has been made since route-1, so the DRC fix of 20d09d4 is still unproven. The bond pad's Liberty view and the removed `scan_out` exceptions were judged on route-1's database, where `constrained` and `exceptions` now pass (`runs/route_1.rst`).
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the best verdict the design can reach is SIGNOFF OPEN.
 - The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The 200 um centre gap carries them, but the RTL has no register there.
