@@ -192,7 +192,7 @@ if { [llength $terms] != 6 || [llength $traces] != 2 || [llength $table] != 1 } 
 # MACRO ROWS
 # The pins lie on the bottom edge (Metal2). R0 faces them down and MX up, so
 # each channel has pins on both sides. Row 1 sits under the core's top row
-# edge, and the east macros end at the keep-out's west edge. The SRAM LEF
+# edge, and the east macros end short of the keep-out. The SRAM LEF
 # already obstructs Metal1 to Metal4 over the whole macro, apart from a 0.52 um
 # Metal2 strip along the pin edge, so no routing blockage is added over them.
 set sram [[$block findInst [lindex $terms 0]] getMaster]
@@ -203,6 +203,12 @@ set sram_height [$sram getHeight]
 # tracks overflowed, so it is 200 um wide, taken from the west strip, which
 # holds only the channel 0 and 1 capture.
 set pair_gap [ord::microns_to_dbu 200]
+# The east strip holds the correction engine, about 0.46 mm2 of cells. Below
+# the keep-out alone it reached a placed density of 0.64, where detailed
+# routing stalled on Metal2 shorts at the cells' pins. The east macros
+# therefore end 130 um short of the keep-out, which widens the strip to
+# 627 um and leaves the west strip 89 um for the channel 0 and 1 capture.
+set east_gap [ord::microns_to_dbu 130]
 set channel1 [ord::microns_to_dbu 300]
 set back_gap [ord::microns_to_dbu 30]
 set channel2 [ord::microns_to_dbu 250]
@@ -221,7 +227,7 @@ set row1_y [row_below [expr { $rows_top - $sram_height }]]
 set row2_y [row_below [expr { $row1_y - $channel1 - $sram_height }]]
 set row3_y [row_below [expr { $row2_y - $back_gap - $sram_height }]]
 set row4_y [row_below [expr { $row3_y - $channel2 - $sram_height }]]
-set east_x [site_left [expr { $keepout_x0 - $sram_width }]]
+set east_x [site_left [expr { $keepout_x0 - $east_gap - $sram_width }]]
 set west_x [site_left [expr { $east_x - $pair_gap - $sram_width }]]
 
 set rows [list \
@@ -256,7 +262,7 @@ set table_top [expr { $core_y0 + [$table_master getHeight] }]
 puts "Floorplan: core [micron [expr { $core_x1 - $core_x0 }]] um square,\
   keep-out [micron [expr { $core_x1 - $keepout_x0 }]] um"
 puts "Floorplan: west strip [micron $west_strip] um, east strip\
-  [micron [expr { $core_x1 - $keepout_x0 }]] um, south region [micron $south_region] um"
+  [micron [expr { $core_x1 - $east_x - $sram_width }]] um, south region [micron $south_region] um"
 puts "Floorplan: channel 1 [micron [expr { $row1_y - $row2_y - $sram_height }]] um,\
   channel 2 [micron [expr { $row3_y - $row4_y - $sram_height }]] um"
 foreach name [concat $terms $traces $table] {

@@ -99,7 +99,6 @@ rename design_is_routed design_is_routed_checked
 proc design_is_routed { args } {
   return 0
 }
-global_route -start_incremental
 
 # Repair skips nets under case analysis, so the test pins are freed for
 # repair_design, as after the clock tree.
@@ -108,9 +107,8 @@ repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Once routed, the changed nets came out up to 0.45 ns slower than their
-# placement estimates, hence the setup margin. Removing a buffer merges two
-# nets, which the global router cannot do on routes read back from the guides
-# (GRT-0703), so the repair removes no buffer of the routed database.
+# placement estimates, hence the setup margin. The repair removes no buffer of
+# the routed database, so that the extracted nets keep their drivers.
 repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 
 # REBUFFER CHAINS
@@ -184,6 +182,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set radii $::env(ECO_UNLOCK_RADII)
 while { [catch { detailed_placement } message] } {
   set category [$block findMarkerCategory DPL]
@@ -252,17 +252,23 @@ foreach inst [$block getInsts] {
 }
 
 # REROUTE
-# In a new session the detailed router routes every net again from its guides.
-# Around the old wires it converged badly (4,411 violations after four passes,
-# where the first route had 70), so every signal wire is destroyed once the
-# global router has given the changed nets new guides.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Around the old wires the detailed router converged badly (4,411 violations
+# after four passes, where the first route had 70), so every signal wire is
+# destroyed and the design is routed again from a new global route. An
+# incremental global route left one net added by the repair without guides,
+# and so without wires.
 foreach net [$block getNets] {
   set wire [$net getWire]
   if { ![$net isSpecial] && $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
@@ -293,7 +299,16 @@ if { ![file exists $drc_report] } {
 set report [open $drc_report]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
-if { $markers > 0 || $antenna_nets > 0 || ![design_is_routed] } {
+set unrouted {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend unrouted [$net getName]
+  }
+}
+if { [llength $unrouted] > 0 } {
+  puts "Nets without wires: [lrange $unrouted 0 19]"
+}
+if { $markers > 0 || $antenna_nets > 0 || [llength $unrouted] > 0 || ![design_is_routed] } {
   write_db $::env(RESULTS_DIR)/5_3_route_eco-failed.odb
   utl::error FLW 944 "The ECO route left $markers routing violations, $antenna_nets antenna nets\
     or unrouted nets."
