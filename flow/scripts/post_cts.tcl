@@ -148,29 +148,42 @@ foreach inst [$block getInsts] {
   }
   set clock_pin [$inst findITerm A_CLK]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  # A driver outside the pin's channel reaches it only round the macro rows.
+  # The search takes a driver in the channel with the full lead first, then
+  # one in the channel with a smaller lead, and only then one outside it,
+  # whose distance counts five times. With the full lead required, ET1 found
+  # no driver in its channel and was hung on one 1,952 um away.
   set best ""
-  set best_distance 1e12
-  foreach net $candidates {
-    set source [clock_balance::driver $net]
-    set loads [expr { [llength [$net getITerms]] - 1 }]
-    if { $loads >= 8 || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]] } {
-      continue
+  foreach { lead_min inside } { 0.4 1 0.0 1 0.4 0 } {
+    set best_distance 1e12
+    foreach net $candidates {
+      set source [clock_balance::driver $net]
+      set loads [expr { [llength [$net getITerms]] - 1 }]
+      if { $loads >= 8 || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]] } {
+        continue
+      }
+      set lead [expr { $leaf_arrival - [clock_balance::arrival $source] }]
+      if { $lead < $lead_min || $lead > 1.0 } {
+        continue
+      }
+      lassign [$source getAvgXY] found source_x source_y
+      set rise [expr { abs($source_y - $pin_y) }]
+      if { $rise > [ord::microns_to_dbu 150] } {
+        if { $inside } {
+          continue
+        }
+        set rise [expr { 5 * $rise }]
+      }
+      set distance [expr { abs($source_x - $pin_x) + $rise }]
+      if { $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+        set best_lead $lead
+      }
     }
-    set lead [expr { $leaf_arrival - [clock_balance::arrival $source] }]
-    if { $lead < 0.4 || $lead > 1.0 } {
-      continue
-    }
-    # A driver outside the pin's channel reaches it only round the macro
-    # rows, so its distance counts five times.
-    lassign [$source getAvgXY] found source_x source_y
-    set rise [expr { abs($source_y - $pin_y) }]
-    if { $rise > [ord::microns_to_dbu 150] } {
-      set rise [expr { 5 * $rise }]
-    }
-    set distance [expr { abs($source_x - $pin_x) + $rise }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
+    if { $best ne "" } {
+      break
     }
   }
   if { $best eq "" } {
@@ -178,7 +191,8 @@ foreach inst [$block getInsts] {
   }
   $clock_pin connect $best
   puts [format "SRAM clock [$inst getName]/A_CLK on [$best getName], weighted distance %.0f um,\
-    capture row clocked at %.3f ns" [ord::dbu_to_microns $best_distance] $leaf_arrival]
+    lead %.3f ns, capture row clocked at %.3f ns" [ord::dbu_to_microns $best_distance] $best_lead \
+    $leaf_arrival]
 }
 set_case_analysis 0 [get_ports test_mode]
 
