@@ -148,17 +148,18 @@ The die is square and core-limited. Four rows of two 1024x64 macros fill the nor
 
 ::
 
-     N  +--------------------------------------------+-------------+
-        | Row 1: ET0 ET1, pins down (R0)             |  keep-out   |
-        | Channel 1: ET0-3 read registers, buffer    +-------------+
-        | Row 2: ET2 ET3, pins up (MX)               |             |
-   West | Row 3: ET4 ET5, pins down (R0)             | East strip: |  E
-  strip | Channel 2: trace, ET4-5 read registers     | correction, |
-        | Row 4: TR0 TR1, pins up (MX)               | SPI, regs   |
-        +--------------------------------------------+             |
-        | South region: capture 2-3, FIFOs, NCO,     +-------------+
-        | window, lanes, sequencer                   | point table |
-     S  +--------------------------------------------+-------------+
+     N  +------------------------------------------+--+-------------+
+        | Row 1: ET0 ET1, pins down (R0)           |  |  keep-out   |
+        | Channel 1: ET0-3 read registers, buffer  |  +-------------+
+        | Row 2: ET2 ET3, pins up (MX)             |                |
+   West | Row 3: ET4 ET5, pins down (R0)           |  East strip:   |  E
+  strip | Channel 2: trace, ET4-5 read registers,  |  correction    |
+        | SPI and registers by the centre gap      |  engine        |
+        | Row 4: TR0 TR1, pins up (MX)             |                |
+        +------------------------------------------+                |
+        | South region: capture, FIFOs, NCO,          +-------------+
+        | window, lanes, sequencer                    | point table |
+     S  +---------------------------------------------+-------------+
 
 Core and die
 ~~~~~~~~~~~~
@@ -188,7 +189,7 @@ die side                    3,186 um (10.151 mm2)          second formula, ring 
 
 Each 0.1 mm2 of cells adds about 40 um to the core side. The flow snaps the core to the row height (3.78 um) and the site width (0.48 um), which moves utilization by less than 0.2%.
 
-The macro rows need a 270 um west strip plus 1,669 um of macros west of the keep-out, that is C >= 2,424 um. If the synthesized area gives a smaller core, the west strip narrows to 0.8 C - 1,669 um and the rows stay against the keep-out.
+The first plan put the macro rows against the keep-out with a 270 um west strip. As built, the east macros end 130 um short of the keep-out and the centre gap is 200 um, so the rows take 2 x 784.7 + 200 = 1,769 um and the west strip is 0.8 C - 1,769 - 130 um, 89 um at C = 2,485.44 um. The floorplan stops if the west strip falls under two halos (80 um).
 
 Pad ring
 ~~~~~~~~
@@ -207,7 +208,7 @@ Each side offers die - 2 x (140 + 180) = 2,485 um of pad row between the corner 
 Macros
 ~~~~~~
 
-Macros are never rotated, so their pins (all on one long edge, Metal2) face a channel and their Metal4 supply stripes cross the Metal5 straps. In each row the east macro ends at the keep-out's west edge and the west macro stands 200 um further west (the centre gap). Row 1 touches the north core edge, and rows 2 and 3 stand back to back, 30 um apart. Coordinates are lower-left corners, measured from the core's lower-left corner.
+Macros are never rotated, so their pins (all on one long edge, Metal2) face a channel and their Metal4 supply stripes cross the Metal5 straps. In each row the east macro ends 130 um west of the keep-out and the west macro stands 200 um further west (the centre gap). Row 1 touches the north core edge, and rows 2 and 3 stand back to back, 30 um apart. Coordinates are lower-left corners, measured from the core's lower-left corner.
 
 ===== ========================================== =========== =========== ==========
 Row   Macros                                     Orientation y           Pins face
@@ -219,36 +220,38 @@ Row   Macros                                     Orientation y           Pins fa
 table ``u_point_table`` bank, at x = 2,068.80 um MX          0           east strip
 ===== ========================================== =========== =========== ==========
 
-The west macros stand at x = 218.88 um and the east macros at x = 1,203.36 um, in the core of 2,485.44 um as placed (closure trial 3).
+The west macros stand at x = 89.04 um and the east macros at x = 1,073.52 um, in the core of 2,485.44 um as placed (run route-3).
 
 Every macro has a 40 um halo. The row stack is 4 x 336.46 + 300 + 30 + 250 = 1,926 um, which leaves 548 um for the south region in the 2,486 um core. Signals cross macros on Metal5 only, which runs east-west, so every north-south route between channels passes the centre gap or a side strip. The lane results, the terms and the corrected values reach the correction engine east-west along the channels and the south region. The term write data, addresses and enables of ET0-3 come from channel 2 and cross rows 2 and 3 in the centre gap, and the RTL has no register at that crossing.
 
 Regions
 ~~~~~~~
 
-The first table held estimates by unit at LANES=4. The placed figures below come from closure trial 3 (``make region-density``, rows area as placeable area), with the route-1 placement for comparison. The correction engine alone is 0.458 mm2 of cells, against the 0.255 mm2 estimated for the whole east strip, because its four 28x28 multipliers grew with the scan flops and the repair.
+The first table held estimates by unit at LANES=4. The placed figures below come from run route-3 (``make region-density``, rows area as placeable area), with route-1 and closure trial 3 for comparison. The correction engine alone is 0.458 mm2 of cells, against the 0.255 mm2 estimated for the whole east strip, because its four 28x28 multipliers grew with the scan flops and the repair.
 
-============ ============================ ================ ================ ================
-Region       Placeable rows (trial 3)     Cells, estimate  Cells, route-1   Cells, trial 3
-============ ============================ ================ ================ ================
-west strip   0.480 mm2                    0.050 mm2 (11%)  0.133 mm2 (18%)  0.006 mm2 (1%)
-south region 0.901 mm2                    0.400 mm2 (45%)  0.450 mm2 (53%)  0.374 mm2 (41%)
-channel 2    0.311 mm2                    0.040 mm2 (14%)  0.186 mm2 (65%)  0.127 mm2 (41%)
-channel 1    0.398 mm2                    0.050 mm2 (14%)  0.207 mm2 (56%)  0.039 mm2 (10%)
-centre gap   0.164 mm2 (beside the rows)  0.005 mm2 (18%)  0.017 mm2 (63%)  0.025 mm2 (15%)
-east strip   0.830 mm2                    0.255 mm2 (34%)  0.131 mm2 (16%)  0.528 mm2 (64%)
-============ ============================ ================ ================ ================
+============ ====================== ================ ================ ================ ================
+Region       Placeable rows         Cells, estimate  Cells, route-1   Cells, trial 3   Cells, route-3
+============ ====================== ================ ================ ================ ================
+west strip   0.157 mm2              0.050 mm2        0.133 mm2 (18%)  0.006 mm2 (1%)   0.001 mm2 (0%)
+south region 0.901 mm2              0.400 mm2 (45%)  0.450 mm2 (53%)  0.374 mm2 (41%)  0.369 mm2 (41%)
+channel 2    0.311 mm2              0.040 mm2 (14%)  0.186 mm2 (65%)  0.127 mm2 (41%)  0.135 mm2 (43%)
+channel 1    0.398 mm2              0.050 mm2 (14%)  0.207 mm2 (56%)  0.039 mm2 (10%)  0.040 mm2 (10%)
+centre gap   0.164 mm2 (by rows)    0.005 mm2 (18%)  0.017 mm2 (63%)  0.025 mm2 (15%)  0.025 mm2 (15%)
+east strip   1.138 mm2              0.255 mm2        0.131 mm2 (16%)  0.528 mm2 (64%)  0.538 mm2 (47%)
+============ ====================== ================ ================ ================ ================
+
+The placeable rows are those of route-3. The west and east strips of route-1 and trial 3 were 219 um and 497 um wide (0.480 and 0.830 mm2 of rows), so their densities are given against those.
 
 The contents follow the data flow:
 
-* West strip: capture of channels 0 and 1, next to their pads. The centre gap took 100 um of it.
+* West strip: 89 um wide and almost empty. The placer puts the channel 0 and 1 capture flops beside their FIFOs in the south region (x = 690 to 1,080 um in route-3), so the centre gap took 100 um of the strip and the east strip 130 um.
 * South region: capture of channels 2 and 3, the FIFOs, NCO, window, lanes and sequencer, next to both ADC edges.
 * Channel 1: the ET0-3 read registers.
 * Channel 2: the ET4-5 read registers, the trace read and write registers and the clock cluster on the centre gap.
-* East strip: the whole correction engine, placed there by a region that steers global placement (``flow/scripts/place_regions.tcl``), with SPI and the registers next to their pads, and the point table in the south-east corner.
+* East strip: the whole correction engine, placed there by a region that steers global placement (``flow/scripts/place_regions.tcl``), and the point table in the south-east corner. The SPI and register flops are not held by a region, and the placer puts them near the core centre (around x = 1,400 um, y = 1,400 um in route-3, in channel 2 by the centre gap), where the registers' outputs fan out to every unit. The SPI pins then reach them over about 1,300 um, which their 9 ns input and 8 ns output budgets at 25 MHz allow.
 * Centre gap: 200 um wide, for the about 180 nets (term write data, addresses and enables of ET0-3) that cross rows 2 and 3 between the channels.
 
-The east strip is now the densest region. Route-2 showed that at 0.64 its Metal2 is short of tracks for detailed routing (``runs/route_2.rst``), so its density is the next thing to lower.
+Route-2 showed that at 0.64 the east strip's Metal2 is short of tracks for detailed routing (``runs/route_2.rst``). Route-3 widened the strip to 627 um, which brought it to 0.47 (``runs/route_3.rst``). A region in several boxes did not serve, because global placement takes a region's bounding box.
 
 Power grid
 ~~~~~~~~~~

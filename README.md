@@ -2,26 +2,26 @@
 
 Hammerhead-IFR is the IF detector and error-correction chip of a two-port vector network analyzer, in IHP SG13G2. It takes four 14-bit receivers (a1, b1, a2, b2) from a DDR ADC at 50 MS/s, mixes each against a shared NCO, waits until 16-sample block sums agree, accumulates a windowed dwell, and applies six-term error correction in block floating point. The corrected S-parameters go to an on-chip trace that the host reads over SPI, while a four-phase handshake steps the synthesizer through the sweep. The chip is one flat level, `hammerhead`, with its 71-pad ring, nine SRAM macros and a 103 MHz core.
 
-![Routed design of run route-1, signal routing on Metal2 to Metal5](runs/layout.png)
+![Routed design of run route-3, signal routing on Metal2 to Metal5](runs/layout.png)
 
 ## Targets and results
 
-The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/` (`runs/index.rst` lists them). The last whole `signoff run` is `route-1` (frozen RTL 9b69669, flow 4b1869c, verdict SIGNOFF FAIL, `runs/route_1.rst`). The flow changes since then (correction engine placed in the east strip, clock mux cluster, 200 um centre gap, chains ending at their pads, setup-only repair at global route) were judged at placement, clock tree and global route in the closure trials (`runs/closure_1.rst`), and run `route-2` takes trial 3 through detailed routing (`runs/route_2.rst`). Route-2 has not been through a whole `signoff run`.
+The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/` (`runs/index.rst` lists them). The newest routed run is `route-3` (frozen RTL 9b69669, flow cb0e0aa, `runs/route_3.rst`): the east macros end 130 um short of the keep-out, so the correction engine has a 627 um east strip, and detailed routing ends clean. Its routed database was signed off with `signoff run --only` before the repair stage on the routed database, because that stage, which routes every net again, had not ended in time. The last whole `signoff run` is still `route-1` (flow 4b1869c, `runs/route_1.rst`).
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Logic cells (buffers and ties aside) | planned 31,000; at most 93,000 (1.5 x the locked 62,000) | 51,386 at LANES=2 (55,957 at LANES=4) | place-scan-3, synth-lanes | 0febdee, 843f2c5 |
 | Utilization at floorplan, scan flops in | 53% | 52.36% with the netlist's own flop cells (53.06% with every flop counted as `sg13g2_sdfrbp_1`) | closure-trial-3, `make check-floorplan` | 28a9fdb |
 | Core and die | core-limited, square; die at most 10,150,596 um2 | core 2,486 um (2,485.4 as placed), die 3,186 um, 10,150,596 um2 | route-1 | 4b1869c |
-| Setup, func and capture, slow, 5% OCV | no negative slack | -2.82 ns, 676 endpoints (route-1 sign-off); -0.75 ns, 128 endpoints at global route (trial 3, global-route parasitics) | route-1, closure-trial-3 | 4b1869c, d3ae2ad |
-| Hold, func, slow and fast | no negative slack | -0.42 ns slow, -0.46 ns fast (212 endpoints) | route-1 | 4b1869c |
-| Setup and hold, shift | no negative slack | scan_out[5] -1.22 ns; hold -0.34 ns at scan inputs, fast (route-1); shift setup +0.40 ns after the tree (trial 3) | route-1, closure-trial-3 | 4b1869c, d3ae2ad |
-| Latest clock leaf, func, slow | 3.0 ns (own aim) | 5.81 ns (route-1 tree); 3.26 ns after the tree of trial 3, placement parasitics | route-1, closure-trial-3 | 4b1869c, d3ae2ad |
+| Setup, func and capture, slow, 5% OCV | no negative slack | -2.10 ns, 50 endpoints, TNS -47.5 ns, before the routed-database repair (route-1: -2.82 ns, 676 endpoints); -0.093 ns, 1 endpoint at global route | route-3 (`signoff --only`), route-3 global route | cb0e0aa |
+| Hold, func, slow and fast | no negative slack | -0.48 ns slow (56 endpoints), -0.18 ns fast (81), before the routed-database repair | route-3 (`signoff --only`) | cb0e0aa |
+| Setup and hold, shift | no negative slack | setup met (route-1: `scan_out[5]` -1.22 ns); hold -0.15 ns at fast on scan inputs (83 endpoints), before the routed-database repair | route-3 (`signoff --only`) | cb0e0aa |
+| Latest clock leaf, func, slow | 3.0 ns (own aim) | register clock pins 2.56 ns earliest, 4.81 ns median, placement parasitics; latest leaf 5.05 ns in capture (route-1: 5.81 ns) | route-3 | cb0e0aa |
 | Shift group offsets (R9) | at least 3 ns a step at fast | 5.22 and 3.89 ns (slow 11.54 and 9.16 ns) | route-1, `make group-offsets` | 4b1869c |
 | Static IR drop, func, 1.25 x peak | 2% per rail | VDD 0.87%, VSS 1.04% (peak window 64.51 mW, estimate) | route-1, `make func-ir` | 28a9fdb |
-| Static IR drop, func workload | 1.6% at the workload's power | VDD 0.47%, VSS 0.45% at 53.7 mW | route-1, `signoff` power and ir | 4b1869c |
+| Static IR drop, func workload | 1.6% at the workload's power | VDD 0.41%, VSS 0.38% at 49.2 mW, before the routed-database repair | route-3 (`signoff --only`) | cb0e0aa |
 | Static IR drop, shift, 1.25 x peak | 2% per rail | VDD 1.12%, VSS 0.90% (peak window 95.24 mW, estimate) | route-1, `make shift-ir` | 28a9fdb |
-| Hold buffers | under 8% of cell area | 3.38% | route-1, `make hold-buffers` | 4b1869c |
+| Hold buffers | under 8% of cell area | 1.44% after the routed-database repair (stage's own count); 3.38% in route-1 (`make hold-buffers`) | route-3 repair stage, route-1 | cb0e0aa, 4b1869c |
 | Shift groups | a third of the flops within one, none above 40% | 2,547 / 2,547 / 2,547 (33.3% each) | closure-trial-3, `make check-floorplan` | d3ae2ad |
 | Scan chains | six, equal within one flop | 1,273 or 1,274 flops; shift simulation passes on the final netlist | route-1, `make scan-sim` | 4b1869c |
 | Lost samples, every receiver at 50 MS/s | 0 | 0, from the bench's pin monitors, and LOST agrees | verify | 113ceb5 |
