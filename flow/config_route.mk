@@ -40,7 +40,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
 # corner as sign-off scales its extraction, and times every mode before and
 # after. Legalization frees the locked cells around a failing cell within each
 # radius in turn (um).
-export ECO_RC_FACTORS = slow 1.11 fast 0.89
+export ECO_RC_FACTORS = slow 1.12 fast 0.88
 export ECO_REPORT_SDCS = $(addprefix $(PROJECT_DIR)/constraints/,func.sdc capture.sdc shift.sdc)
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_AREA_LIMIT = 8

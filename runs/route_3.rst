@@ -74,7 +74,10 @@ port skew, shift     clk_group1 0.626 ns                       clk_group2 0.632 
 IR, workload         0.47% / 0.45% at 53.7 mW                  0.41% / 0.38% at 49.2 mW (limit 1.6%)
 ==================== ========================================= =========================================
 
-Passed: lock, design, size, placement, structure, antenna, grid, crossings, macros, parasitics, corners, power, constrained, sdc, ir, gatesim. ``routing`` keeps only its ``top_layer`` tool row (tried again: it still counts the 47 signal ports on their TopMetal2 bond pads). ``constrained`` passes with the bond pad's Liberty view of 897b5d3, and the same view now fails ``equiv``::
+Passed: lock, design, size, placement, structure, antenna, grid, crossings, macros, parasitics, corners, power, constrained, sdc, ir, gatesim (14 of 14 bench runs on both netlists) and lvs. ``goals`` passed its die-area goal (10,151,000 um2) and stopped on the three bench figures, because ``bench`` was not in the list of that run (``make verify`` measures them). The run took 70 minutes and ended::
+
+    figures: synth_cells=1.0612e+05 die_area_um2=1.0151e+07 core_area_um2=6.1725e+06 cell_area_um2=1.2277e+06 wire_length_um=5.2263e+06 power_mw=49.408 period_ns=9.708 setup_slack_ns=-2.1042 hold_slack_ns=-0.48317
+    SIGNOFF FAIL hammerhead (not signed off): 18 passed; failed: equiv, rtl, goals; open: routing, slack, clocks, electrical; not run: bench, coverage, mutants, frozen, drc, rebuilt, levels, faults, record ``routing`` keeps only its ``top_layer`` tool row (tried again: it still counts the 47 signal ports on their TopMetal2 bond pads). ``constrained`` passes with the bond pad's Liberty view of 897b5d3, and the same view now fails ``equiv``::
 
     FAIL  equiv        5 of 6 items passed, 340 s
             fail macros: only in the final netlist: IO_BOND_u_pad_adc_clk.u_cell (bondpad_70x70), ... and 66 more
@@ -89,3 +92,31 @@ The worst setup path starts at the settling controller's state register, placed 
                                     -2.082   slack (VIOLATED)
 
 Each crossing of row 4 goes round the trace macros through the centre gap, and the drivers were sized for placement estimates. Of the 50 failing endpoints, 41 are registers of ``u_settle`` (set, block, wait and delay counters), and three clock gate enables, ``sweep_step``, the two settling compare flags and the dwell abort flag of ``u_measure`` come with them. Two multiplier registers of the correction engine miss as well. The settling controller needs to be kept in one region (the south region, beside the lanes whose block sums it reads), or its crossings registered.
+
+Repair on the routed database
+-----------------------------
+
+``make route`` then ran the repair stage (``flow/scripts/route_eco.tcl``) of cb0e0aa on the routed database, at 8 threads. It extracts the routed wires, scales them to the corners (1.11 and 0.89), times each mode in a session of its own, repairs slew, capacitance, setup (0.3 ns margin) and hold in func on placement estimates of the changed nets, legalizes with the unchanged cells locked, and routes every net again from a new global route. It took 1 hour 50 minutes, about an hour of it in the detailed route (24,440 violations to 0 in eight iterations) and about 25 minutes in two rounds of antenna repair with their detailed routes (118 nets, then 2). The incremental global route of the earlier script, which had left one new net without guides on route-1, is gone, and no net was left without wires.
+
+===================== ============================ ============================
+Mode, corner          before (routed, extracted)   after (rerouted, extracted)
+===================== ============================ ============================
+func, slow, setup     -2.082 ns, TNS -46.8 ns      -0.530 ns, TNS -2.6 ns
+func, slow, hold      -0.502 ns                    +0.016 ns
+func, fast, hold      -0.161 ns                    -0.009 ns (TNS -0.033 ns)
+capture, slow, setup  -2.082 ns                    -0.530 ns
+capture, fast, hold   -0.127 ns                    -0.054 ns
+shift, slow, setup    +0.075 ns                    +0.040 ns
+shift, fast, hold     -0.127 ns                    -0.054 ns
+failing endpoints     50 setup, 99 hold (func)     16 setup, 8 hold (func), 37 hold (capture), 29 hold (shift)
+slew / capacitance    26 / 39 (func)               17 / 19 (func)
+===================== ============================ ============================
+
+::
+
+    Repair estimate, func, slow: setup WNS 0.318 ns, TNS 0.000 ns, hold WNS 0.061 ns, TNS 0.000 ns
+    Hold buffers: 1.44% of cell area
+    After ECO, func, slow: setup WNS -0.530 ns, TNS -2.617 ns, hold WNS 0.016 ns, TNS 0.000 ns
+    ECO cells: 158 added, 52 resized, 38 moved, 139 antenna diodes
+
+The repair estimate of +0.318 ns came out at -0.530 ns once routed: the new drivers on the settling controller's crossings of row 4 still drive wires that go round the trace macros, and their placement estimates miss that detour even with the 0.3 ns margin. The hold repair works in func only, so capture and shift keep 37 and 29 endpoints up to 0.054 ns short at fast. The stage's own figures use the factors 1.11 and 0.89, where sign-off scales the nominal extraction by 1.12 and 0.88 (its ``corners`` note), so they read slightly better than sign-off would.
