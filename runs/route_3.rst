@@ -120,3 +120,52 @@ slew / capacitance    26 / 39 (func)               17 / 19 (func)
     ECO cells: 158 added, 52 resized, 38 moved, 139 antenna diodes
 
 The repair estimate of +0.318 ns came out at -0.530 ns once routed: the new drivers on the settling controller's crossings of row 4 still drive wires that go round the trace macros, and their placement estimates miss that detour even with the 0.3 ns margin. The hold repair works in func only, so capture and shift keep 37 and 29 endpoints up to 0.054 ns short at fast. The stage's own figures use the factors 1.11 and 0.89, where sign-off scales the nominal extraction by 1.12 and 0.88 (its ``corners`` note), so they read slightly better than sign-off would.
+
+Sign-off of the repaired database
+---------------------------------
+
+The repaired database went on through the final stage and the GDS (``make gds``), and ``signoff run --only slack,clocks,electrical,parasitics,corners,placement,antenna`` was run on it (10 cores, 30 minutes to the timing items). Placement, antenna, parasitics and corners passed::
+
+    OPEN  slack        44 of 54 items passed, 1828 s
+            fail setup/func/slow_1p08V_125C: -0.56244 ns (at least 0), _201331_/Q to _201366_/D; 16 of 16065 endpoints miss, by 2.795 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.029578 ns (at least 0), _198480_/Q to _198578_/D; 13 of 15801 endpoints miss, by 0.2633 ns in all
+            fail hold/shift/fast_1p32V_m40C: -0.053628 ns (at least 0), u_core.u_fifo2.u_read_pointer_sync.gen_bit[3].u_second/Q to u_core.u_fifo2.u_write_pointer_sync.gen_bit[2].u_second/SCD; 27 of 13687 endpoints miss
+            fail hold/capture/fast_1p32V_m40C: -0.053622 ns (at least 0), ...; 40 of 15334 endpoints miss, by 0.8576 ns in all
+    OPEN  electrical   16 of 28 items passed, 1824 s
+            fail slew/func/slow_1p08V_125C: 7 pins over; worst ANTENNA_39/A 3.226 ns (at most 2.507), _195200_/GATE 3.226 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 15 pins over; worst _196881_/Q 379.5 fF (at most 300), place24930/X 378.4 fF (at most 300)
+
+===================== =============================== ===============================
+Item                  before the repair stage         after the repair stage
+===================== =============================== ===============================
+setup, func, slow     -2.104 ns, 50 endpoints         -0.562 ns, 16 endpoints, TNS -2.80 ns
+hold, func, slow      -0.483 ns, 56 endpoints         met
+hold, func, fast      -0.181 ns, 81 endpoints         -0.030 ns, 13 endpoints
+hold, shift, fast     -0.152 ns, 83 endpoints         -0.054 ns, 27 endpoints
+hold, capture, fast   -0.152 ns, 101 endpoints        -0.054 ns, 40 endpoints
+slew pins, slow       18, worst 3.22 ns               7, worst 3.23 ns
+capacitance, slow     36, worst 427 fF                15, worst 380 fF
+===================== =============================== ===============================
+
+Sign-off agrees with the stage's own figures to within 0.04 ns. The worst setup path is still the settling controller's crossing of row 4 (``_201331_``, its state register, to ``_201366_``). The worst slew is on one long net that carries a clock gate enable (``_195200_/GATE``) and an antenna diode that the reroute added. The worst hold misses in shift and capture are scan inputs (SCD), and the stage repairs hold in func only. In func 13 paths miss hold at fast by up to 30 ps.
+
+The project's own checks on the repaired database (``6_final.odb`` and its SPEF):
+
+- ``make hold-buffers``: HOLD BUFFERS PASS, 1.44% of cell area (1,082 ``sg13g2_dlygate4sd3_1``, 17,669 um2 of 1,231,085 um2).
+- ``make top-layer``: TOP LAYER PASS, 77,973 signal nets wired on Metal5 or below, and only the 47 ports above it, each on its bond pad.
+- ``make group-offsets``: PASS, steps of 3.90 and 3.66 ns at fast (at least 3.0 ns), 8.76 and 8.59 ns at slow.
+
+DRC
+---
+
+The ``drc`` item on the database before the repair stage (2 cores) had not ended when this record was written. Its density deck had ended with two markers and its wells deck with none::
+
+    'M2Fil.h' Local Density Window Violation  (2000,2000;2800,2800)
+    'M2Fil.h' Local Density Window Violation  (2386,2000;3186,2800)
+
+M2Fil.h asks for at least 25% Metal2 in every 800 x 800 um window. Both windows hold the keep-out, which takes no Metal1 to Metal5, and the east pad ring, and the first also the 130 um strip between ET1 and the keep-out that this floorplan opened. Route-1, whose ET1 abutted the keep-out, had no such marker. The fill script needs to fill Metal2 more densely in that corner outside the keep-out.
+
+What was not run
+----------------
+
+No whole ``signoff run`` was made on route-3. On the repaired database only the items above ran; ``clocks`` had not ended at this commit, and ``drc`` ran on the database before the repair stage only. The scan shift simulation, the IR checks of the project and the hand-off views were not built from route-3. The tree step of 611dd66 and the extraction factors of 740fc7c came after route-3 and are not in its database.
