@@ -168,4 +168,6 @@ M2Fil.h asks for at least 25% Metal2 in every 800 x 800 um window. Both windows 
 What was not run
 ----------------
 
-No whole ``signoff run`` was made on route-3. On the repaired database only the items above ran; ``clocks`` had not ended at this commit, and ``drc`` ran on the database before the repair stage only. The scan shift simulation, the IR checks of the project and the hand-off views were not built from route-3. The tree step of 611dd66 and the extraction factors of 740fc7c came after route-3 and are not in its database.
+``clocks`` on the repaired database ended with clock slew 238.5 ps at typ on 3 of 7,641 clock pins (``_198563_/CLK`` the worst, limit 150 ps) and a ``clk_group2`` port skew of 0.617 ns in shift (limit 0.6 ns), against 263.5 ps and 0.632 ns before the repair stage.
+
+No whole ``signoff run`` was made on route-3. On the repaired database only the items above ran, and ``drc`` ran on the database before the repair stage only. The scan shift simulation, the IR checks of the project and the hand-off views were not built from route-3. The tree step of 611dd66 and the extraction factors of 740fc7c came after route-3 and are not in its database.

@@ -52,7 +52,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - Timing is not closed (`slack`, `electrical`, `clocks`). On route-3 the repair stage on the routed database (`make eco`, part of `make route`) took func setup at slow from -2.10 to -0.56 ns (16 endpoints) and func hold at fast from -0.18 to -0.030 ns, as `signoff` times them (`runs/route_3.rst`). 7 pins remain over the slew limit and 15 over the capacitance limit at slow. The remaining setup misses are the settling controller, whose state registers sit in channel 2 beside the SPI and register flops while its counters sit in the south region, so its paths cross row 4 round the trace macros. The repair stage fixes hold in func only, and capture and shift keep misses of up to 0.054 ns at fast on scan inputs.
-- The clock tree reaches its latest leaf at 5.05 ns in capture mode and a median of 4.81 ns in func, against the 3.0 ns aim, because the balance pads the group roots by up to 2 ns for the test mux branches. Clock slew is 263.5 ps at typ on 3 pins, and `clk_group2` has a port skew of 0.632 ns in shift (limit 0.6 ns).
+- The clock tree reaches its latest leaf at 5.05 ns in capture mode and a median of 4.81 ns in func, against the 3.0 ns aim, because the balance pads the group roots by up to 2 ns for the test mux branches. After the repair stage, clock slew is 238.5 ps at typ on 3 pins (limit 150 ps), and `clk_group2` has a port skew of 0.617 ns in shift (limit 0.6 ns).
 - `equiv` and `rtl` fail only because the 71 bond pads, which the floorplan script places and which now have a Liberty view for `constrained`, are not in the synthesized netlist or the RTL. The fix is to instantiate the bond pad in the RTL pad wrappers.
 - DRC (`drc`): route-1's 141 markers at the pad straps were fixed in 20d09d4, but the kit's main deck has not yet ended on a routed run since then. On route-3 the density deck finds the Metal2 coverage of two 800 um windows at the north-east corner under 25% (M2Fil.h), where the keep-out takes no metal and the east macros now stand 130 um away from it.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the best verdict the design can reach is SIGNOFF OPEN.
