@@ -145,16 +145,21 @@ proc connect_supply_pad { inst net_name } {
   # Top metal wider than 30 um needs slits (Slt.c), so every free stretch of
   # 10 um or more is split into fingers of at most 25 um. The fingers run
   # over 50 um side by side, so they keep the 5 um of TM2.bR.
+  # Finger edges and the vias on them are kept on the manufacturing grid,
+  # since the pads' own edges are not (TM2 and TV2 off-grid markers).
+  set grid [$tech getManufacturingGrid]
   set finger_max [ord::microns_to_dbu 25.0]
   set finger_gap [ord::microns_to_dbu 5.0]
   set fingers {}
   foreach interval $free {
     lassign $interval f0 f1
+    set f0 [expr { (($f0 + $grid - 1) / $grid) * $grid }]
+    set f1 [expr { ($f1 / $grid) * $grid }]
     if { $f1 - $f0 < [ord::microns_to_dbu 10] } {
       continue
     }
     set count [expr { int(ceil(double($f1 - $f0 + $finger_gap) / ($finger_max + $finger_gap))) }]
-    set finger_width [expr { ($f1 - $f0 - ($count - 1) * $finger_gap) / $count }]
+    set finger_width [expr { (($f1 - $f0 - ($count - 1) * $finger_gap) / $count / $grid) * $grid }]
     for { set i 0 } { $i < $count } { incr i } {
       set finger0 [expr { $f0 + $i * ($finger_width + $finger_gap) }]
       lappend fingers [list $finger0 [expr { $finger0 + $finger_width }]]
