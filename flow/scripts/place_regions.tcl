@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 # Synthesis flattens the design, so only the registers keep their unit in the
 # name of the net on Q. A gate belongs to a unit when every register and
 # clock gate that it feeds belongs to it.
-set ::region_units {correct u_core.u_correct.*}
+set ::region_units {correct u_core.u_correct.* measure u_core.u_measure.* measure u_core.u_fifo* measure u_core.u_capture*}
 
 proc register_unit { inst } {
   foreach iterm [$inst getITerms] {
@@ -122,6 +122,21 @@ proc fence { name instances x0 y0 x1 y1 } {
 }
 
 fence correction [dict get $members correct] $strip_x0 $strip_y0 [$core xMax] $strip_y1
+
+# MEASUREMENT
+# ADC capture, the sample FIFOs, lanes, NCO, window and settling controller
+# stay below the trace row, between the ADC pads and the east strip. Left free, the settling
+# controller's state registers followed the register file into channel 2, and
+# each of their paths to its counters crossed row 4 round the trace macros.
+# Global placement keeps every other cell out of a region, so capture and the
+# FIFOs must be members too.
+set south_y1 [$core yMax]
+foreach inst [$block getInsts] {
+  if { [string match *u_trace.* [$inst getName]] && [[$inst getMaster] isBlock] } {
+    set south_y1 [expr { min($south_y1, [[$inst getBBox] yMin] - $halo) }]
+  }
+}
+fence measure [dict get $members measure] [$core xMin] [$core yMin] [expr { $strip_x0 - $halo }] $south_y1
 
 # CLOCK CLUSTER
 # The group muxes and both delay lines sit together in
