@@ -44,6 +44,17 @@ export ECO_RC_FACTORS = slow 1.12 fast 0.88
 export ECO_REPORT_SDCS = $(addprefix $(PROJECT_DIR)/constraints/,func.sdc capture.sdc shift.sdc)
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_AREA_LIMIT = 8
+
+# Once rerouted, hold came out up to 0.05 ns worse than its estimate, so hold
+# is repaired with a margin of 0.1 ns. Scan inputs that miss hold in the test
+# modes get delay cells, counted at 0.24 ns each at fast and 0.7 ns at slow
+# (the cell's least and a loaded delay in the kit's Liberty).
+export ECO_HOLD_MARGIN = 0.1
+export ECO_SCAN_HOLD_SDCS = $(addprefix $(PROJECT_DIR)/constraints/,capture.sdc shift.sdc)
+export ECO_SCAN_HOLD_TCL = $(PROJECT_DIR)/flow/scripts/scan_hold_list.tcl
+export ECO_SCAN_DELAY_CELL = sg13g2_dlygate4sd3_1
+export ECO_SCAN_DELAY_FAST = 0.24
+export ECO_SCAN_DELAY_SLOW = 0.7
 export ECO_UNLOCK_RADII = 10 25 50 100
 
 # DETAILED ROUTE

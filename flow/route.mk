@@ -36,7 +36,7 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 # Timing is repaired on the routed database, which route_eco.tcl then routes
 # again and fills as 5_3_fillcell.odb.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk \
-  $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl reserved_pads.tcl fastroute.tcl route_layers.tcl)
+  $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl scan_hold_list.tcl reserved_pads.tcl fastroute.tcl route_layers.tcl)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_3_route_eco
 	$(ORFS) do-5_route do-5_route.sdc
 

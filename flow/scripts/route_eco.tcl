@@ -74,6 +74,50 @@ proc report_modes { odb stage } {
 
 extract $::env(RESULTS_DIR)/5_2_route.odb before
 report_modes $::env(RESULTS_DIR)/5_2_route.odb before
+
+# SCAN INPUT HOLD LISTS
+# Scan hops between the ADC, SPI and core domains are timed only in the test
+# modes, where each domain runs on its group clock, so the func repair never
+# sees them. Each test mode lists its scan inputs that miss the hold margin.
+set scan_hold [dict create]
+foreach sdc $::env(ECO_SCAN_HOLD_SDCS) {
+  set mode [file rootname [file tail $sdc]]
+  set list $::env(OBJECTS_DIR)/5_3_eco_scan_hold_$mode.txt
+  file delete $list
+  set commands [list "source $::env(SCRIPTS_DIR)/load.tcl" \
+    "source_env_var_if_exists PLATFORM_TCL" \
+    "source $::env(SCRIPTS_DIR)/read_liberty.tcl" \
+    "read_db $::env(RESULTS_DIR)/5_2_route.odb" \
+    "read_sdc $sdc" \
+    "set_propagated_clock \[all_clocks\]"]
+  foreach corner $::env(CORNERS) {
+    lappend commands "read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_eco_before_$corner.spef"
+  }
+  lappend commands "set ::scan_hold_list $list" "set ::scan_hold_margin $::env(ECO_HOLD_MARGIN)" \
+    "source $::env(ECO_SCAN_HOLD_TCL)"
+  run_session scan_hold_$mode $commands
+  if { ![file exists $list] } {
+    utl::error FLW 945 "No scan hold list for $mode."
+  }
+  set file [open $list]
+  foreach line [split [string trim [read $file]] \n] {
+    if { $line eq "" } {
+      continue
+    }
+    if { [llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]] } {
+      utl::error FLW 946 "Unreadable line in $list: $line"
+    }
+    lassign $line pin hold setup
+    if { [dict exists $scan_hold $pin] } {
+      lassign [dict get $scan_hold $pin] old_hold old_setup
+      set hold [expr { min($hold, $old_hold) }]
+      set setup [expr { min($setup, $old_setup) }]
+    }
+    dict set scan_hold $pin [list $hold $setup]
+  }
+  close $file
+}
+puts "Scan inputs within the hold margin: [dict size $scan_hold]"
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_eco_before_$corner.spef
 }
@@ -140,7 +184,29 @@ puts "Rebuffer chains: [llength $chained] cells removed"
 if { [llength $chained] > 0 } {
   remove_buffers {*}$chained
 }
-repair_timing_helper -hold
+repair_timing_helper -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# SCAN INPUT DELAY
+# Each listed scan input gets delay cells in front of it, enough for the
+# margin at the fast corner's least delay of the cell. A pin whose setup
+# slack in the test mode could not take the cells at the slow corner's delay
+# is reported and left alone.
+set scan_delays 0
+foreach pin [lsort [dict keys $scan_hold]] {
+  lassign [dict get $scan_hold $pin] hold setup
+  set count [expr { int(ceil(($::env(ECO_HOLD_MARGIN) - $hold) / $::env(ECO_SCAN_DELAY_FAST))) }]
+  if { $setup < $count * $::env(ECO_SCAN_DELAY_SLOW) + $::env(ECO_SETUP_MARGIN) } {
+    puts [format "Scan input %s: hold %.3f ns, setup %.3f ns, too little setup slack for %d delay cells" \
+      $pin $hold $setup $count]
+    continue
+  }
+  for { set i 0 } { $i < $count } { incr i } {
+    insert_buffer -buffer_cell $::env(ECO_SCAN_DELAY_CELL) -load_pins [sta::find_pin $pin] \
+      -buffer_name hold_scan_$scan_delays -net_name hold_scan_net_$scan_delays
+    incr scan_delays
+  }
+}
+puts "Scan input delay cells: $scan_delays"
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
 report_corners "Repair estimate, func"
