@@ -30,8 +30,15 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_INPUTS)
 	$(ORFS) do-5_1_grt
 
+# The first detailed route only gives the repair stage its extracted wires,
+# and the repair stage destroys them and routes every net again. It therefore
+# stops after two iterations and leaves the antennas to the repair stage. On
+# route-3 two iterations left 8,046 violations, and the later iterations
+# and antenna rounds took another 55 minutes.
+EXTRACTION_ROUTE_ITERATIONS = 2
+
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route
+	$(ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$(EXTRACTION_ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Timing is repaired on the routed database, which route_eco.tcl then routes
 # again and fills as 5_3_fillcell.odb.
