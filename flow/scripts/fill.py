@@ -26,6 +26,12 @@ METALS = {
     "TopMetal2": (134, [(6.0, 9.05)], 3.05, True, False),
 }
 
+# Around the keep-out, which holds no metal, the 800 um windows fall below
+# 25% Metal2 with the usual tiles. Within this distance of it Metal2 starts
+# with tiles 4.4 um wide at the 0.6 um fill spacing.
+DENSE_REACH = 800.0
+DENSE_LAYERS = {"Metal2": (4.4, 5.0)}
+
 # Gap fill is cut into pieces of at most 4.4 um, under the 5 um limit, with
 # the 0.6 um spacing of the small tiles, and keeps the 1 um minimum width.
 GAP_PIECE = 4.4
@@ -198,6 +204,11 @@ for name, (layer, sizes, clearance, over_srams, fill_gaps) in METALS.items():
     before = density(drawn, inside)
     fill = pya.Region()
     filler = layout.layer(layer, FILLER)
+    if name in DENSE_LAYERS:
+        size, pitch = DENSE_LAYERS[name]
+        placed = tiles(area & keepout_region.sized(um(DENSE_REACH)), filler, size, pitch)
+        fill += placed
+        area -= placed.sized(um(pitch - size))
     for index, (size, pitch) in enumerate(sizes):
         placed = tiles(area, filler, size, pitch)
         fill += placed
