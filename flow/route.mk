@@ -32,13 +32,13 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_INPUTS)
 
 # The first detailed route only gives the repair stage its extracted wires,
 # and the repair stage destroys them and routes every net again. It therefore
-# stops after two iterations and leaves the antennas to the repair stage. On
-# route-3 two iterations left 8,046 violations, and the later iterations
-# and antenna rounds took another 55 minutes.
-EXTRACTION_ROUTE_ITERATIONS = 2
+# ends with iteration 2 (the third) and leaves the antennas to the repair
+# stage. On route-3 that iteration left 7,067 violations, and the later
+# iterations and antenna rounds took another 40 minutes.
+EXTRACTION_ROUTE_LAST_ITERATION = 2
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$(EXTRACTION_ROUTE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1
+	$(ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$(EXTRACTION_ROUTE_LAST_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Timing is repaired on the routed database, which route_eco.tcl then routes
 # again and fills as 5_3_fillcell.odb.
