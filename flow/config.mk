@@ -31,6 +31,7 @@ export CORNERS = slow fast
 
 # SYNTHESIS
 export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
+export BOND_PAD_LIB = $(PROJECT_DIR)/signoff/lib/bondpad_70x70.lib
 export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/core_side.tcl
 export DONT_USE_CELLS = sg13g2_IOPad*
 export SCAN_ENABLE_PORT = scan_en

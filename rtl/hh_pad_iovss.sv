@@ -4,4 +4,8 @@ module hh_pad_iovss;
     (* keep *)
     sg13g2_IOPadIOVss u_cell ();
 
+    // The floorplan joins the bond pad to IOVSS, the net of the pad pin it overlaps.
+    (* keep *)
+    bondpad_70x70 u_bond ();
+
 endmodule

@@ -10,4 +10,9 @@ module hh_pad_out (
         .c2p(from_core)
     );
 
+    (* keep *)
+    bondpad_70x70 u_bond (
+        .pad(pad)
+    );
+
 endmodule

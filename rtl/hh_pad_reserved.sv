@@ -5,4 +5,8 @@ module hh_pad_reserved;
     (* keep *)
     sg13g2_IOPadAnalog u_cell ();
 
+    // The bond pad and the pad pin get a net of their own before routing.
+    (* keep *)
+    bondpad_70x70 u_bond ();
+
 endmodule

@@ -35,6 +35,11 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# SIMULATION
+# The bond pad's pin is inout in signoff/lib, and Verilator takes it for a second driver of the chip's inputs.
+[sim]
+models = ["tb/bondpad_70x70.v"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -104,6 +104,19 @@ dict for {kind remaining} $::spare_pads {
   }
 }
 
+# place_pads centres a pad on a cover cell of its net, as it would on a bump,
+# so the bond pads leave their nets until the pads are placed.
+set bond_nets [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(IO_BONDPAD_NAME) } {
+    set bond_pin [lindex [$inst getITerms] 0]
+    dict set bond_nets [$inst getName] [$bond_pin getNet]
+    if { [$bond_pin getNet] ne "NULL" } {
+      $bond_pin disconnect
+    }
+  }
+}
+
 place_pads -row IO_WEST {*}$west
 place_pads -row IO_SOUTH {*}$south
 place_pads -row IO_EAST {*}$east
@@ -133,11 +146,73 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 
+# BOND PADS
 # Each bond pad overlaps the 3 um pin strip at its pad's outer edge. Butted
 # against the pad, the strip's metal left dfpad for only 3 um, short of the
 # 7 um exit length that the kit recommends (Pad.fR).
-place_bondpad -bond $::env(IO_BONDPAD_NAME) [get_cells -filter "ref_name =~ sg13g2_IOPad*" *] \
-  -offset [list 5.0 [expr { 3.0 - $::env(IO_BONDPAD_SIZE) }]]
+# Every pad wrapper holds its bond pad (u_bond beside u_cell), so place_bondpad
+# is not used, since it creates new ones. Each bond pad is placed and joined as
+# that command would do it, with the offset taken in the pad's own frame, and
+# its net gets a port pin over it on the top layer.
+set bond_x [ord::microns_to_dbu 5.0]
+set bond_y [ord::microns_to_dbu [expr { 3.0 - $::env(IO_BONDPAD_SIZE) }]]
+set top_layer [$tech findRoutingLayer [$tech getRoutingLayerCount]]
+foreach name [concat $west $south $east $north] {
+  set pad [$block findInst $name]
+  set bond [$block findInst [regsub {u_cell$} $name u_bond]]
+  if { $bond eq "NULL" || [[$bond getMaster] getName] ne $::env(IO_BONDPAD_NAME) } {
+    error "pad $name has no bond pad beside it in the netlist"
+  }
+  set origin [odb::new_Point $bond_x $bond_y]
+  [$pad getTransform] apply $origin
+  $bond setOrient [$pad getOrient]
+  $bond setOrigin [$origin getX] [$origin getY]
+  $bond setPlacementStatus FIRM
+
+  set box [$bond getBBox]
+  set nets {}
+  foreach iterm [$pad getITerms] {
+    set pin [$iterm getBBox]
+    if { [$iterm getNet] ne "NULL" && [$pin xMin] < [$box xMax] && [$pin xMax] > [$box xMin]
+         && [$pin yMin] < [$box yMax] && [$pin yMax] > [$box yMin] } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if { [llength $nets] > 1 } {
+    error "the bond pad of $name overlaps pad pins on [llength $nets] nets"
+  }
+  set net [expr { [llength $nets] == 1 ? [lindex $nets 0] : "NULL" }]
+  set netlist_net [dict get $bond_nets [$bond getName]]
+  if { $netlist_net ne "NULL" && $netlist_net ne $net } {
+    error "the bond pad of $name is on [$netlist_net getName] in the netlist, not on its pad pin's net"
+  }
+  # A reserved pad has no net on its pad pin until routing.
+  if { $net eq "NULL" } {
+    continue
+  }
+  [lindex [$bond getITerms] 0] connect $net
+
+  set port [$net get1stBTerm]
+  if { $port eq "NULL" } {
+    set port [odb::dbBTerm_create $net [$net getName]]
+  }
+  set port_pin [odb::dbBPin_create $port]
+  odb::dbBox_create $port_pin $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $port_pin setPlacementStatus FIRM
+  $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm setSpecial
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm setSpecial
+    $bterm setSigType [$net getSigType]
+  }
+}
+foreach name [dict keys $bond_nets] {
+  if { ![[$block findInst $name] isPlaced] } {
+    error "bond pad $name belongs to no pad in the ring"
+  }
+}
 remove_io_rows
 
 # CORE GRID UNITS

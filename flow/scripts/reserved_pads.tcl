@@ -5,7 +5,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] ne "sg13g2_IOPadAnalog" } {
     continue
   }
-  set bond [[ord::get_db_block] findInst IO_BOND_[$inst getName]]
+  set bond [[ord::get_db_block] findInst [regsub {u_cell$} [$inst getName] u_bond]]
   if { $bond eq "NULL" } {
     utl::error FLW 930 "No bond pad for [$inst getName]."
   }

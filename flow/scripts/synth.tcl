@@ -5,19 +5,21 @@ set stdcell_lib [lindex $::env(SLOW_LIB_FILES) 0]
 
 # KIT CELLS AS BLACK BOXES
 # The reserved pads have no Liberty view, so the pad models are read first and
-# every cell that has Liberty is then replaced by its Liberty box.
+# every cell that has Liberty is then replaced by its Liberty box. The kit has
+# neither for the bond pad, so its box comes from the pin view in signoff/lib.
 read_verilog -lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
+read_liberty -setattr liberty_cell -lib $::env(BOND_PAD_LIB)
 
 # READ RTL
 read_slang -D SYNTHESIS --top $top {*}$::env(VERILOG_FILES)
 hierarchy -check -top $top
 
-# Pads, SRAMs and cells written into the RTL stay as they are, including supply
-# and reserved pads, which drive nothing.
-setattr -set keep 1 t:sg13g2_* t:RM_IHPSG13_*
+# Pads, SRAMs and cells written into the RTL stay as they are, including supply,
+# reserved and bond pads, which drive nothing.
+setattr -set keep 1 t:sg13g2_* t:RM_IHPSG13_* t:$::env(IO_BONDPAD_NAME)
 
 # GENERIC SYNTHESIS
 # Generic ABC would rebuild the hand-written prefix adders and carry-save trees
@@ -79,16 +81,18 @@ proc count_cells { selection } {
 }
 set all_cells [count_cells {t:*}]
 set pads [count_cells {t:sg13g2_IOPad*}]
+set bond_pads [count_cells [list t:$::env(IO_BONDPAD_NAME)]]
 set macros [count_cells {t:RM_IHPSG13_*}]
 set buffers [count_cells {t:sg13g2_buf_*}]
 set ties [count_cells {t:sg13g2_tiehi t:sg13g2_tielo}]
 set flops [count_cells {t:sg13g2_*df*}]
 set gates [count_cells {t:sg13g2_*lgcp_*}]
-set logic [expr { $all_cells - $pads - $macros - $buffers - $ties }]
+set logic [expr { $all_cells - $pads - $bond_pads - $macros - $buffers - $ties }]
 
 set report [open $::env(REPORTS_DIR)/synth_cells.txt w]
 puts $report [format "%-44s %8d" "all cells" $all_cells]
 puts $report [format "%-44s %8d" "pads" $pads]
+puts $report [format "%-44s %8d" "bond pads" $bond_pads]
 puts $report [format "%-44s %8d" "macros" $macros]
 puts $report [format "%-44s %8d" "buffers" $buffers]
 puts $report [format "%-44s %8d" "ties" $ties]

@@ -18,6 +18,7 @@ done
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 io_lib=$kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+bond_lib=$here/../../signoff/lib/bondpad_70x70.lib
 sram_libs=(
   "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib"
   "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib"
@@ -30,7 +31,7 @@ srams=(
 [ -r "$root/design.json" ] || fail "cannot read $root/design.json"
 top=$(jq -r .top "$root/design.json")
 mapfile -t rtl < <(jq -r '.files[]' "$root/design.json" | sed "s|^\([^/]\)|$root/\1|")
-for file in "${rtl[@]}" "$cell_lib" "$io_lib" "${sram_libs[@]}" "${srams[@]}" \
+for file in "${rtl[@]}" "$cell_lib" "$io_lib" "$bond_lib" "${sram_libs[@]}" "${srams[@]}" \
     "$here/hh_four_state_tb.sv" "$here/../scan/cell_models.v"; do
   [ -r "$file" ] || fail "cannot read $file"
 done
@@ -41,6 +42,7 @@ mkdir -p "$work"
 # parameters, so the synthesis front end elaborates it first. Only proc runs
 # after it, so every register keeps its unknown start and its own reset.
 yosys -q -l "$work/elaborate.log" -p "read_liberty -lib $cell_lib; read_liberty -lib $io_lib; \
+  read_liberty -lib $bond_lib; \
   $(printf 'read_liberty -lib %s; ' "${sram_libs[@]}") \
   read_slang --top $top ${rtl[*]}; hierarchy -top $top; proc; write_verilog -noattr $work/rtl.v" \
   > /dev/null || fail "the RTL did not elaborate, see $work/elaborate.log"
