@@ -15,7 +15,7 @@ Item                      Value                                                 
 ========================= ======================================================== ===========================
 die                       3,186 x 3,186 um (10.151 mm2)                            route-1
 seal ring                 the kit's seal ring in the outer 70 um of the die        added by ``make gds``
-bond pads                 ``bondpad_70x70``, 70 x 70 um on TopMetal2, 70 to 140 um  route-1
+bond pads                 ``bondpad_70x70``, 70 x 70 um on TopMetal2, 73 to 143 um  route-4
                           from the die edge
 pad cells                 180 um deep, outer edge 140 um from the die edge         ``flow/config.mk``
 ring gap                  30 um between pad cells and core                         ``flow/config.mk``
@@ -39,9 +39,9 @@ north      14    8       1 / 1     1 / 1         2        x = 455          175  
 all        71    47      6 / 6     4 / 4         4
 ========== ===== ======= ========= ============= ======== ================ ===== ==============================
 
-Pads are numbered from south to north on the west and east sides and from west to east on the south and north sides. Bond pad centres lie 105 um from the die edge on their side, and positions and pitches are between bond pad centres in um. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut4mA``, all 3.3 V pads. The full table, with the net, cell, instance and bond pad centre of each pad, is ``doc/pinout.rst``, and the hand-off carries the same data as ``hammerhead_pinout.csv``.
+Pads are numbered from south to north on the west and east sides and from west to east on the south and north sides. Bond pad centres lie 108 um from the die edge on their side, and positions and pitches are between bond pad centres in um. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut4mA``, all 3.3 V pads. The full table, with the net, cell, instance and bond pad centre of each pad, is ``doc/pinout.rst``, and the hand-off carries the same data as ``hammerhead_pinout.csv``.
 
-Note that ``doc/pinout.rst`` was written from route-1. Since commit 20d09d4 the floorplan places each bond pad 3 um further in, so that it overlaps the pin strip of its pad cell. The pitches stay, but the centres move by 3 um towards the core, and the table must be written again from the final database (``make pinout-doc``).
+``doc/pinout.rst`` was written from route-4's final database (``make pinout-doc``). Each bond pad overlaps the pin strip of its pad cell by 3 um.
 
 Keep-out and reserved pads
 --------------------------

@@ -227,31 +227,31 @@ Every macro has a 40 um halo. The row stack is 4 x 336.46 + 300 + 30 + 250 = 1,9
 Regions
 ~~~~~~~
 
-The first table held estimates by unit at LANES=4. The placed figures below come from run route-3 (``make region-density``, rows area as placeable area), with route-1 and closure trial 3 for comparison. The correction engine alone is 0.458 mm2 of cells, against the 0.255 mm2 estimated for the whole east strip, because its four 28x28 multipliers grew with the scan flops and the repair.
+The first table held estimates by unit at LANES=4. The placed figures below come from runs route-3 and route-4 (``make region-density``, rows area as placeable area), with route-1 and closure trial 3 for comparison. The correction engine alone is 0.458 mm2 of cells, against the 0.255 mm2 estimated for the whole east strip, because its four 28x28 multipliers grew with the scan flops and the repair.
 
-============ ====================== ================ ================ ================ ================
-Region       Placeable rows         Cells, estimate  Cells, route-1   Cells, trial 3   Cells, route-3
-============ ====================== ================ ================ ================ ================
-west strip   0.157 mm2              0.050 mm2        0.133 mm2 (18%)  0.006 mm2 (1%)   0.001 mm2 (0%)
-south region 0.901 mm2              0.400 mm2 (45%)  0.450 mm2 (53%)  0.374 mm2 (41%)  0.369 mm2 (41%)
-channel 2    0.311 mm2              0.040 mm2 (14%)  0.186 mm2 (65%)  0.127 mm2 (41%)  0.135 mm2 (43%)
-channel 1    0.398 mm2              0.050 mm2 (14%)  0.207 mm2 (56%)  0.039 mm2 (10%)  0.040 mm2 (10%)
-centre gap   0.164 mm2 (by rows)    0.005 mm2 (18%)  0.017 mm2 (63%)  0.025 mm2 (15%)  0.025 mm2 (15%)
-east strip   1.138 mm2              0.255 mm2        0.131 mm2 (16%)  0.528 mm2 (64%)  0.538 mm2 (47%)
-============ ====================== ================ ================ ================ ================
+============ ====================== ================ ================ ================ ================ ================
+Region       Placeable rows         Cells, estimate  Cells, route-1   Cells, trial 3   Cells, route-3   Cells, route-4
+============ ====================== ================ ================ ================ ================ ================
+west strip   0.157 mm2              0.050 mm2        0.133 mm2 (18%)  0.006 mm2 (1%)   0.001 mm2 (0%)   0.022 mm2 (14%)
+south region 0.901 mm2              0.400 mm2 (45%)  0.450 mm2 (53%)  0.374 mm2 (41%)  0.369 mm2 (41%)  0.383 mm2 (43%)
+channel 2    0.311 mm2              0.040 mm2 (14%)  0.186 mm2 (65%)  0.127 mm2 (41%)  0.135 mm2 (43%)  0.135 mm2 (43%)
+channel 1    0.398 mm2              0.050 mm2 (14%)  0.207 mm2 (56%)  0.039 mm2 (10%)  0.040 mm2 (10%)  0.040 mm2 (10%)
+centre gap   0.164 mm2 (by rows)    0.005 mm2 (18%)  0.017 mm2 (63%)  0.025 mm2 (15%)  0.025 mm2 (15%)  0.017 mm2 (10%)
+east strip   1.138 mm2              0.255 mm2        0.131 mm2 (16%)  0.528 mm2 (64%)  0.538 mm2 (47%)  0.559 mm2 (49%)
+============ ====================== ================ ================ ================ ================ ================
 
-The placeable rows are those of route-3. The west and east strips of route-1 and trial 3 were 219 um and 497 um wide (0.480 and 0.830 mm2 of rows), so their densities are given against those.
+The placeable rows are those of route-3 and route-4. The west and east strips of route-1 and trial 3 were 219 um and 497 um wide (0.480 and 0.830 mm2 of rows), so their densities are given against those.
 
 The contents follow the data flow:
 
-* West strip: 89 um wide and almost empty. The placer puts the channel 0 and 1 capture flops beside their FIFOs in the south region (x = 690 to 1,080 um in route-3), so the centre gap took 100 um of the strip and the east strip 130 um.
-* South region: capture of channels 2 and 3, the FIFOs, NCO, window, lanes and sequencer, next to both ADC edges.
+* West strip: 89 um wide. The centre gap took 100 um of the first plan's strip and the east strip 130 um. Since route-4 the channel 0 and 1 capture flops sit at its south end, inside the measurement region.
+* South region: ADC capture, the FIFOs, NCO, window, lanes and sequencer, next to both ADC edges. From route-4 on they form one region for global placement (``flow/scripts/place_regions.tcl``), 1,858 x 508 um from the west core edge to the east strip and up to 40 um below the trace macros, at a density of 0.39. Left free, the settling controller's state registers had followed the register file into channel 2, and its paths to its own counters crossed row 4 (route-3). Global placement keeps every cell that is not a member out of a region, so capture and the FIFOs must be members as well.
 * Channel 1: the ET0-3 read registers.
 * Channel 2: the ET4-5 read registers, the trace read and write registers and the clock cluster on the centre gap.
 * East strip: the whole correction engine, placed there by a region that steers global placement (``flow/scripts/place_regions.tcl``), and the point table in the south-east corner. The SPI and register flops are not held by a region, and the placer puts them near the core centre (around x = 1,400 um, y = 1,400 um in route-3, in channel 2 by the centre gap), where the registers' outputs fan out to every unit. The SPI pins then reach them over about 1,300 um, which their 9 ns input and 8 ns output budgets at 25 MHz allow.
 * Centre gap: 200 um wide, for the about 180 nets (term write data, addresses and enables of ET0-3) that cross rows 2 and 3 between the channels.
 
-Route-2 showed that at 0.64 the east strip's Metal2 is short of tracks for detailed routing (``runs/route_2.rst``). Route-3 widened the strip to 627 um, which brought it to 0.47 (``runs/route_3.rst``). A region in several boxes did not serve, because global placement takes a region's bounding box.
+Route-2 showed that at 0.64 the east strip's Metal2 is short of tracks for detailed routing (``runs/route_2.rst``). Route-3 widened the strip to 627 um, which brought it to 0.47 (``runs/route_3.rst``). A region in several boxes did not serve, because global placement takes a region's bounding box. The regions steer global placement only and are removed after it, since the tree and the repairs add buffers that belong to no region.
 
 Power grid
 ~~~~~~~~~~
