@@ -104,7 +104,12 @@ Sign-off of the repaired database
     OPEN  electrical   19 of 28 items passed, 1833 s
             fail slew/func/slow_1p08V_125C: 7 pins over; worst wire33404/A 3.405 ns (at most 2.507), _195205_/GATE 3.401 ns (at most 2.507)
             fail capacitance/func/slow_1p08V_125C: 14 pins over; worst place22304/X 366.5 fF (at most 300), _199142_/Q 349.2 fF (at most 300)
+    OPEN  clocks       18 of 21 items passed, 2844 s
+            fail slew/func/typ_1p20V_25C: 150.3 ps (at most 150), _199980_/CLK; 1 of 7641 pins over
     PASS  gatesim      14 of 14 items passed, 2125 s
+    PASS  ir           2 of 2 items passed, 2411 s
+    figures: ... cell_area_um2=1.2878e+06 wire_length_um=6.0786e+06 power_mw=50.963 period_ns=9.708 setup_slack_ns=-1.2108 hold_slack_ns=-0.001867
+    SIGNOFF PARTIAL hammerhead (not signed off): 17 passed; open: routing, slack, clocks, electrical; not run: bench, coverage, mutants, equiv, rtl, frozen, drc, lvs, rebuilt, levels, goals, faults, record
 
 ===================== =============================== ===============================
 Item                  route-3, after repair           route-4, after repair
@@ -115,9 +120,14 @@ hold, shift, fast     -0.054 ns, 27 endpoints         -0.002 ns, 1 endpoint
 hold, capture, fast   -0.054 ns, 40 endpoints         -0.002 ns, 1 endpoint
 slew pins, slow       7, worst 3.23 ns                7, worst 3.41 ns
 capacitance, slow     15, worst 380 fF                14, worst 367 fF
+clock slew, typ       238.5 ps on 3 pins              150.3 ps on 1 pin
+port skew, shift      clk_group2 0.617 ns             passes
+IR, workload          0.41% / 0.38% at 49.2 mW (a)    0.45% / 0.35% at 51.0 mW
 ===================== =============================== ===============================
 
-The one hold miss is a scan input whose path the reroute changed after the stage had listed the scan inputs. The worst slew pin is on the net of ``_121848_``, on the worst setup path, which also feeds a clock gate enable. Lock, design, size, placement, structure, crossings, antenna, grid, macros, parasitics, corners, power and gatesim (14 of 14 bench runs on both netlists) passed, and ``routing`` failed only its ``top_layer`` tool row.
+(a) Before the repair stage.
+
+The one hold miss is a scan input whose path the reroute changed after the stage had listed the scan inputs. The worst slew pin is on the net of ``_121848_``, on the worst setup path, which also feeds a clock gate enable. Lock, design, size, placement, structure, crossings, antenna, grid, macros, parasitics, corners, power, ir, sdc, constrained, exceptions and gatesim (14 of 14 bench runs on both netlists) passed, and ``routing`` failed only its ``top_layer`` tool row. The items took 47 minutes.
 
 The project's own checks on the final database and netlist, run by their scripts with the paths of this build:
 

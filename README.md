@@ -19,7 +19,7 @@ The design is not signed off. Figures come from the runs and commits named in ea
 | Latest clock leaf, func, slow | 3.0 ns (own aim) | latest leaf 5.31 ns after the balance (placement parasitics; route-3: 5.05 ns); on the final database the undelayed group's register clock pins lie at 4.25 to 5.37 ns at slow | route-4, `make group-offsets` | 7f008d0 |
 | Shift group offsets (R9) | at least 3 ns a step at fast | 3.76 and 3.78 ns (slow 8.49 and 8.75 ns) | route-4, `make group-offsets` | 7f008d0 |
 | Static IR drop, func, 1.25 x peak | 2% per rail | VDD 0.87%, VSS 1.04% (peak window 64.51 mW, estimate) | route-1, `make func-ir` | 28a9fdb |
-| Static IR drop, func workload | 1.6% at the workload's power | VDD 0.41%, VSS 0.38% at 49.2 mW, before the routed-database repair | route-3 (`signoff --only`) | cb0e0aa |
+| Static IR drop, func workload | 1.6% at the workload's power | VDD 0.45%, VSS 0.35% at 51.0 mW, after the routed-database repair | route-4 (`signoff --only`) | 7f008d0 |
 | Static IR drop, shift, 1.25 x peak | 2% per rail | VDD 0.96%, VSS 0.81% (peak window 93.50 mW, estimate) | route-4, `make shift-ir` | 7f008d0 |
 | Hold buffers | under 8% of cell area | 1.94% (1,527 delay cells, 236 of them on scan inputs) | route-4, `make hold-buffers` | 7f008d0 |
 | Shift groups | a third of the flops within one, none above 40% | 2,547 / 2,547 / 2,547 (33.3% each) | closure-trial-3, `make check-floorplan` | d3ae2ad |
@@ -53,7 +53,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - Setup is not closed (`slack`, `electrical`). On route-4 the repair stage took func setup at slow from -0.55 ns to an estimated +0.30 ns, but after it routed every net again the database reads -1.21 ns (36 endpoints), as `signoff` times it (`runs/route_4.rst`). The failing endpoints are the correction engine's control registers and the hand-over registers `u_core.result_words`, at the west edge of the east strip, where small gates drive nets of 200 to 270 fF that the new global route sent on detours. The same nets give the 7 slew and 14 capacitance misses at slow. The next step is to keep the global route guides of the nets that the repair leaves alone. Hold misses by 2 ps at fast on one scan input.
-- The clock tree reaches its latest leaf at 5.31 ns, against the 3.0 ns aim, because the balance pads the group roots by up to 2 ns for the test mux branches. On route-4's worst path the launch clock arrives 0.7 ns after the capture clock (`clocks`: see the pending row).
+- The clock tree reaches its latest leaf at 5.31 ns, against the 3.0 ns aim, because the balance pads the group roots by up to 2 ns for the test mux branches. On route-4's worst path the launch clock arrives 0.7 ns after the capture clock. Clock slew is 150.3 ps at typ on one pin (limit 150 ps, `clocks`), and port skew now passes in every mode (route-3: `clk_group2` 0.617 ns in shift).
 - DRC (`drc`): route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the 800 um window at the north-east corner stayed under 25% (M2Fil.h) on route-3's layout with the denser fill of 6f2aec8 (24.63%), because the keep-out takes no metal.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the best verdict the design can reach is SIGNOFF OPEN.
 - The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The 200 um centre gap carries them, but the RTL has no register there.
@@ -67,7 +67,7 @@ Open (each stands in `signoff/pending` with its figure):
 
 Required tools, all on the PATH: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off, and `make top-layer` stands in for its `routing:top_layer` item, see Status), `yosys` with `read_slang`, `verilator`, `openroad`, `python3`, `iverilog`, `jq`, `make`, `klayout` (seal ring and fill) and ImageMagick `convert` (pictures), and the IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`. The flow runs OpenROAD-flow-scripts from `$FLOW_HOME`.
 
-The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests, the case check and the four-state reset check, and then `signoff run --only lock,design,bench,coverage,mutants` alongside the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME it took 33 minutes with 8 flow threads and 6 sign-off cores (commit 0e2d0b5; 21 minutes at c31a839, before the east strip was widened and global placement needed more routability passes).
+The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests, the case check and the four-state reset check, and then `signoff run --only lock,design,bench,coverage,mutants` alongside the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME it took 27 minutes with 4 flow threads and 3 sign-off cores (commit 18baebc, beside other runs), and 33 minutes with the 8 threads and 6 cores of `.ci/run` (commit 0e2d0b5).
 
 | Command | What it does |
 |---|---|
@@ -83,7 +83,7 @@ The test command is `make ci`, which `.ci/run` calls after installing missing De
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
 | `make region-density` | placed cell area and density of each floorplan region |
 | `make func-ir`, `make shift-ir`, `make hold-buffers`, `make top-layer`, `make group-offsets` | the project's own checks on the final database, each with a `-bad` twin |
-| `make signoff` | the flow to GDS, the whole sign-off run and every own check; route-3 took about five hours from synthesis to the GDS on 8 threads, and a whole sign-off run takes about two more |
+| `make signoff` | the flow to GDS, the whole sign-off run and every own check; route-4 took about 3 hours 45 minutes from placement to the GDS on 8 threads, and a whole sign-off run takes about two more |
 
 | Folder | Contents |
 |---|---|
