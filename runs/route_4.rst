@@ -138,3 +138,10 @@ The project's own checks on the final database and netlist, run by their scripts
 - ``make scan-sim``: SCAN SHIFT PASS, 6 chains of 1,274 flops at most, 11,702,190 flop states and 1,554 scan_out bits checked.
 - ``make four-state``: FOUR STATE PASS.
 - ``make shift-ir``: SHIFT IR PASS, VDD 11.46 mV (0.96%), VSS 9.67 mV (0.81%) at 1.25 times the peak window (93.50 mW), estimate.
+
+DRC
+---
+
+Route-3's ``drc`` item, on its database before the repair stage, ended after this record's predecessor was written. Its main deck found 730 markers, all off-grid edges of the pad straps (680 ``topvia2_drw_Offgrid`` and 50 ``topmetal2_drw_Offgrid``, for example at (2,849.84, 1,280.55) um on the east VSS strap), and its front-end and wells decks none. 6e12dc0 fixes the straps.
+
+The Metal2 window at the north-east corner needs 25%. The keep-out takes a third of it with no metal, the macros ET1 and ET3 another sixth at 39% Metal2, and the logic below the keep-out takes no fill over its cells' Metal2 routing. On route-3's layout the 4.4 um tiles of 6f2aec8 raised the window from 23.46% to 24.63%. A trial with tiles 4.5 um wide at 0.44 um spacing gave 24.94%, but it breaks the 0.6 um fill spacing of the kit's rules file and was not kept.

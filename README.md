@@ -30,7 +30,7 @@ The design is not signed off. Figures come from the runs and commits named in ea
 | Bench on RTL and on both netlists | every run passes | RTL pass (verify, also at 18baebc); netlists pass (gatesim 14 of 14, after the routed-database repair) | verify, route-4 | 113ceb5, 18baebc, 7f008d0 |
 | Coverage | 90% of lines and of branches | 100% lines, 98.99% branches | verify | 113ceb5 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | verify | 113ceb5 |
-| DRC and LVS | clean | DRC: route-1 had 141 markers at the pad straps (fixed in 20d09d4); on route-3 before the repair the density deck gives 2 M2Fil.h markers at the north-east corner, and the main deck had not ended. LVS passes (route-3, before the repair) | route-1, route-3 | 4b1869c, cb0e0aa |
+| DRC and LVS | clean | DRC: route-3 before the repair had 730 off-grid markers at the pad straps (main deck, fixed in 6e12dc0) and 2 M2Fil.h windows at the north-east corner (density deck); on route-4 the decks had not ended when this was written. LVS passes (route-3, before the repair) | route-3, route-4 | cb0e0aa, 7f008d0 |
 
 `verify` is `make verify` (`signoff run --only lock,design,bench,coverage,mutants`) on the frozen RTL with the bench of 113ceb5.
 
