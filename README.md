@@ -22,7 +22,7 @@ The design is not signed off. Figures come from the runs and commits named in ea
 | Static IR drop, func workload | 1.6% at the workload's power | VDD 0.45%, VSS 0.35% at 51.0 mW, after the routed-database repair | route-4 (`signoff --only`) | 7f008d0 |
 | Static IR drop, shift, 1.25 x peak | 2% per rail | VDD 0.96%, VSS 0.81% (peak window 93.50 mW, estimate) | route-4, `make shift-ir` | 7f008d0 |
 | Hold buffers | under 8% of cell area | 1.94% (1,527 delay cells, 236 of them on scan inputs) | route-4, `make hold-buffers` | 7f008d0 |
-| Shift groups | a third of the flops within one, none above 40% | 2,547 / 2,547 / 2,547 (33.3% each) | closure-trial-3, `make check-floorplan` | d3ae2ad |
+| Shift groups | a third of the flops within one, none above 40% | 2,547 / 2,547 / 2,547 (33.3% each) | route-4, `make check-floorplan` | 7f008d0 |
 | Scan chains | six, equal within one flop | 1,273 or 1,274 flops; shift simulation passes on the final netlist | route-4, `make scan-sim` | 7f008d0 |
 | Lost samples, every receiver at 50 MS/s | 0 | 0, from the bench's pin monitors, and LOST agrees | verify | 113ceb5 |
 | Write latency, dwell end to trace write | at most 120 cycles | 100, from the pin monitors, and LATENCY agrees | verify | 113ceb5 |
@@ -32,7 +32,7 @@ The design is not signed off. Figures come from the runs and commits named in ea
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | verify | 113ceb5 |
 | DRC and LVS | clean | DRC: route-3 before the repair had 730 off-grid markers at the pad straps (main deck, fixed in 6e12dc0) and 2 M2Fil.h windows at the north-east corner (density deck); on route-4 the decks had not ended when this was written. LVS passes (route-3, before the repair) | route-3, route-4 | cb0e0aa, 7f008d0 |
 
-`verify` is `make verify` (`signoff run --only lock,design,bench,coverage,mutants`) on the frozen RTL with the bench of 113ceb5.
+`verify` is `make verify` (`signoff run --only lock,design,bench,coverage,mutants`) on the frozen RTL with the bench of 113ceb5, run again at 18baebc with the bond pads in the RTL (same figures). The own checks of route-4 ran by their make targets with the paths of its build folder, from a checkout of 7f008d0.
 
 ## Status
 
