@@ -138,6 +138,7 @@ The project's own checks on the final database and netlist, run by their scripts
 - ``make scan-sim``: SCAN SHIFT PASS, 6 chains of 1,274 flops at most, 11,702,190 flop states and 1,554 scan_out bits checked.
 - ``make four-state``: FOUR STATE PASS.
 - ``make shift-ir``: SHIFT IR PASS, VDD 11.46 mV (0.96%), VSS 9.67 mV (0.81%) at 1.25 times the peak window (93.50 mW), estimate.
+- ``make func-ir``: FUNC IR PASS, VDD 10.56 mV (0.88%), VSS 8.66 mV (0.72%) at 1.25 times the peak window (61.33 mW), estimate.
 
 DRC
 ---

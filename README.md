@@ -18,7 +18,7 @@ The design is not signed off. Figures come from the runs and commits named in ea
 | Setup and hold, shift | no negative slack | setup met; hold -0.002 ns at fast on the same scan input, 1 endpoint (capture: the same; route-3: -0.054 ns, 27 endpoints) | route-4 (`signoff --only`) | 7f008d0 |
 | Latest clock leaf, func, slow | 3.0 ns (own aim) | latest leaf 5.31 ns after the balance (placement parasitics; route-3: 5.05 ns); on the final database the undelayed group's register clock pins lie at 4.25 to 5.37 ns at slow | route-4, `make group-offsets` | 7f008d0 |
 | Shift group offsets (R9) | at least 3 ns a step at fast | 3.76 and 3.78 ns (slow 8.49 and 8.75 ns) | route-4, `make group-offsets` | 7f008d0 |
-| Static IR drop, func, 1.25 x peak | 2% per rail | VDD 0.87%, VSS 1.04% (peak window 64.51 mW, estimate) | route-1, `make func-ir` | 28a9fdb |
+| Static IR drop, func, 1.25 x peak | 2% per rail | VDD 0.88%, VSS 0.72% (peak window 61.33 mW, estimate) | route-4, `make func-ir` | 7f008d0 |
 | Static IR drop, func workload | 1.6% at the workload's power | VDD 0.45%, VSS 0.35% at 51.0 mW, after the routed-database repair | route-4 (`signoff --only`) | 7f008d0 |
 | Static IR drop, shift, 1.25 x peak | 2% per rail | VDD 0.96%, VSS 0.81% (peak window 93.50 mW, estimate) | route-4, `make shift-ir` | 7f008d0 |
 | Hold buffers | under 8% of cell area | 1.94% (1,527 delay cells, 236 of them on scan inputs) | route-4, `make hold-buffers` | 7f008d0 |
@@ -48,7 +48,7 @@ Closed:
 - Floorplan by data flow: the correction engine is steered into a 627 um east strip, the measurement logic (capture, FIFOs, lanes, NCO, window and settling controller) into one region below the trace row, the group clock muxes and delay lines form one fixed cluster, and the centre gap is sized from its crossing count (`runs/closure_1.rst`, `runs/route_3.rst`, `runs/route_4.rst`, `make region-density`). Route-4 routes clean and its chains end at their pads, so shift setup is met.
 - The repair stage on the routed database is part of `make route`. On route-4 it met hold in every mode at both corners, the scan inputs of capture and shift included, but for one scan input 2 ps short at fast.
 - `equiv` and `rtl` on the bond pads: with the bond pad in the RTL pad wrappers, the `macros` item of `equiv` proves all 2,491 macro inputs equal and every item of `rtl` passes, on the placed database of 18baebc. No routed run has been made with it yet.
-- The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets, placed-design checks, scan shift simulation on the final netlist, four-state reset check, func IR and shift IR at 1.25 times peak, hold-buffer area, top layer of signal wires and the shift group offsets. All of them except the IR checks passed on route-4.
+- The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets, placed-design checks, scan shift simulation on the final netlist, four-state reset check, func IR and shift IR at 1.25 times peak, hold-buffer area, top layer of signal wires and the shift group offsets. All of them passed on route-4.
 
 Open (each stands in `signoff/pending` with its figure):
 
