@@ -143,6 +143,6 @@ The project's own checks on the final database and netlist, run by their scripts
 DRC
 ---
 
-Route-3's ``drc`` item, on its database before the repair stage, ended after this record's predecessor was written. Its main deck found 730 markers, all off-grid edges of the pad straps (680 ``topvia2_drw_Offgrid`` and 50 ``topmetal2_drw_Offgrid``, for example at (2,849.84, 1,280.55) um on the east VSS strap), and its front-end and wells decks none. 6e12dc0 fixes the straps.
+Route-3's ``drc`` item, on its database before the repair stage, ended after ``route_3.rst`` was written. Its main deck found 730 markers, all off-grid edges of the pad straps (680 ``topvia2_drw_Offgrid`` and 50 ``topmetal2_drw_Offgrid``, for example at (2,849.84, 1,280.55) um on the east VSS strap), and its front-end and wells decks none. 6e12dc0 fixes the straps.
 
 The Metal2 window at the north-east corner needs 25%. The keep-out takes a third of it with no metal, the macros ET1 and ET3 another sixth at 39% Metal2, and the rows beside and below the keep-out reach only 22% (under cells) to 46% (empty rows) with fill, because every tile keeps its clearance from the routed wires (measured on route-3's filled layout). On route-3's layout the 4.4 um tiles of 6f2aec8 raised the window from 23.46% to 24.63%. A trial with tiles 4.5 um wide at 0.44 um spacing gave 24.94%, but it breaks the 0.6 um fill spacing of the kit's rules file and was not kept.
