@@ -146,3 +146,16 @@ DRC
 Route-3's ``drc`` item, on its database before the repair stage, ended after ``route_3.rst`` was written. Its main deck found 730 markers, all off-grid edges of the pad straps (680 ``topvia2_drw_Offgrid`` and 50 ``topmetal2_drw_Offgrid``, for example at (2,849.84, 1,280.55) um on the east VSS strap), and its front-end and wells decks none. 6e12dc0 fixes the straps.
 
 The Metal2 window at the north-east corner needs 25%. The keep-out takes a third of it with no metal, the macros ET1 and ET3 another sixth at 39% Metal2, and the rows beside and below the keep-out reach only 22% (under cells) to 46% (empty rows) with fill, because every tile keeps its clearance from the routed wires (measured on route-3's filled layout). On route-3's layout the 4.4 um tiles of 6f2aec8 raised the window from 23.46% to 24.63%. A trial with tiles 4.5 um wide at 0.44 um spacing gave 24.94%, but it breaks the 0.6 um fill spacing of the kit's rules file and was not kept.
+
+On route-4 the kit's density deck, run alone on the final GDS (1 core, 36 minutes), still finds both windows short::
+
+    'M2Fil.h' window (2000,2000)-(2800,2800): layer_area_um2 154205.354, ratio_percent 24.095, limit 25.000 (min)
+    'M2Fil.h' window (2386,2000)-(3186,2800): layer_area_um2 157612.602, ratio_percent 24.627, limit 25.000 (min)
+
+Every global density is within its limits (Metal2 36.99%). The ``drc`` and ``lvs`` items of sign-off were started on route-4's GDS (6 cores) and had not ended when this record was written.
+
+What was not run
+----------------
+
+No whole ``signoff run`` and no ``make signoff``. ``bench``, ``coverage`` and ``mutants`` depend on the RTL alone and ran at 18baebc; ``equiv`` and ``rtl`` were not run on route-4. ``drc`` and ``lvs`` of route-4 had not ended. The hand-off views were not rebuilt from route-4; only ``doc/pinout.rst`` was written again from its final database by ``flow/scripts/pinout.tcl``.
+

@@ -30,7 +30,7 @@ The design is not signed off. Figures come from the runs and commits named in ea
 | Bench on RTL and on both netlists | every run passes | RTL pass (verify, also at 18baebc); netlists pass (gatesim 14 of 14, after the routed-database repair) | verify, route-4 | 113ceb5, 18baebc, 7f008d0 |
 | Coverage | 90% of lines and of branches | 100% lines, 98.99% branches | verify | 113ceb5 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | verify | 113ceb5 |
-| DRC and LVS | clean | DRC: route-3 before the repair had 730 off-grid markers at the pad straps (main deck, fixed in 6e12dc0) and 2 M2Fil.h windows at the north-east corner (density deck); on route-4 the decks had not ended when this was written. LVS passes (route-3, before the repair) | route-3, route-4 | cb0e0aa, 7f008d0 |
+| DRC and LVS | clean | DRC: route-3 before the repair had 730 off-grid markers at the pad straps (main deck, fixed in 6e12dc0) and 2 M2Fil.h windows at the north-east corner (density deck); on route-4 the kit's density deck, run alone on the GDS, gives the same 2 windows at 24.10% and 24.63% (23.46% and 23.35% on route-3), and `drc` had not ended when this was written. LVS passes (route-3, before the repair) | route-3, route-4 | cb0e0aa, 7f008d0 |
 
 `verify` is `make verify` (`signoff run --only lock,design,bench,coverage,mutants`) on the frozen RTL with the bench of 113ceb5, run again at 18baebc with the bond pads in the RTL (same figures). The own checks of route-4 ran by their make targets with the paths of its build folder, from a checkout of 7f008d0.
 
@@ -54,7 +54,7 @@ Open (each stands in `signoff/pending` with its figure):
 
 - Setup is not closed (`slack`, `electrical`). On route-4 the repair stage took func setup at slow from -0.55 ns to an estimated +0.30 ns, but after it routed every net again the database reads -1.21 ns (36 endpoints), as `signoff` times it (`runs/route_4.rst`). The failing endpoints are the correction engine's control registers and the hand-over registers `u_core.result_words`, at the west edge of the east strip, where small gates drive nets of 200 to 270 fF that the new global route sent on detours. The same nets give the 7 slew and 14 capacitance misses at slow. The next step is to keep the global route guides of the nets that the repair leaves alone. Hold misses by 2 ps at fast on one scan input.
 - The clock tree reaches its latest leaf at 5.31 ns, against the 3.0 ns aim, because the balance pads the group roots by up to 2 ns for the test mux branches. On route-4's worst path the launch clock arrives 0.7 ns after the capture clock. Clock slew is 150.3 ps at typ on one pin (limit 150 ps, `clocks`), and port skew now passes in every mode (route-3: `clk_group2` 0.617 ns in shift).
-- DRC (`drc`): route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the 800 um window at the north-east corner stayed under 25% (M2Fil.h) on route-3's layout with the denser fill of 6f2aec8 (24.63%), because the keep-out takes no metal.
+- DRC (`drc`): route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner stays under 25% (M2Fil.h) with the denser fill of 6f2aec8: 24.10% and 24.63% on route-4, by the kit's density deck run alone, because the keep-out takes no metal. The `drc` item on route-4 had not ended at this commit.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the best verdict the design can reach is SIGNOFF OPEN.
 - The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The 200 um centre gap carries them, but the RTL has no register there.
 - The placer puts the SPI and register flops near the core centre, not beside their pads as the plan first had it (`doc/plan.rst`).
