@@ -28,7 +28,10 @@ METALS = {
 
 # Around the keep-out, which holds no metal, the 800 um windows fall below
 # 25% Metal2 with the usual tiles. Within this distance of it Metal2 starts
-# with tiles 4.4 um wide at the 0.6 um fill spacing.
+# with tiles 4.4 um wide at the 0.6 um fill spacing and leaves the rest to the
+# gap fill. The smaller tiles are skipped there, because the gap fill covers a
+# channel between wires at its full width, while the squares on their fixed
+# grid cover it only in part and their spacing cuts up the remainder.
 DENSE_REACH = 800.0
 DENSE_LAYERS = {"Metal2": (4.4, 5.0)}
 
@@ -62,11 +65,14 @@ def um(value):
 
 
 # Macros and pads are kept clear of fill as a whole, so their contents are
-# never read. That leaves the standard cells and the routing.
+# never read. That leaves the standard cells, the I/O fillers and the routing.
+# The widest I/O filler is over 50 um wide as well. It holds no Metal2 and is
+# read and filled like the narrower ones, because the pad ring takes a quarter
+# of the density windows along the die edge.
 block_cells = [
     instance.cell_index
     for instance in top.each_inst()
-    if instance.cell.bbox().width() > um(50)
+    if instance.cell.bbox().width() > um(50) and not instance.cell.name.startswith("sg13g2_Filler")
 ]
 
 
@@ -204,13 +210,15 @@ for name, (layer, sizes, clearance, over_srams, fill_gaps) in METALS.items():
     before = density(drawn, inside)
     fill = pya.Region()
     filler = layout.layer(layer, FILLER)
+    reach = pya.Region()
     if name in DENSE_LAYERS:
         size, pitch = DENSE_LAYERS[name]
-        placed = tiles(area & keepout_region.sized(um(DENSE_REACH)), filler, size, pitch)
+        reach = keepout_region.sized(um(DENSE_REACH))
+        placed = tiles(area & reach, filler, size, pitch)
         fill += placed
         area -= placed.sized(um(pitch - size))
     for index, (size, pitch) in enumerate(sizes):
-        placed = tiles(area, filler, size, pitch)
+        placed = tiles(area - reach, filler, size, pitch)
         fill += placed
         area -= placed.sized(um(pitch - size))
         if name == "Metal1" and index == 0:
