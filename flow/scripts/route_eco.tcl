@@ -129,9 +129,13 @@ foreach inst [$block getInsts] {
 }
 
 # The incremental route needs the flow's layers and adjustments, which the
-# database does not keep.
+# database does not keep. It starts before the repair, so that the global
+# router records every net that the repair and legalization change, and
+# reroutes only those. Every other net keeps the guides that the first
+# detailed route followed.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 
 # On a routed database the resizer builds its buffer trees from the global
 # route guides, and those fail on pins at a gcell edge (RSZ-0074). The nets
@@ -318,11 +322,29 @@ foreach inst [$block getInsts] {
 }
 
 # REROUTE
-# Around the old wires the detailed router converged badly (4,411 violations
-# after four passes, where the first route had 70), so every signal wire is
-# destroyed and the design is routed again from a new global route. An
-# incremental global route left one net added by the repair without guides,
-# and so without wires.
+# Only the nets that the repair changed or whose cells moved get new global
+# routes; every other net keeps its guides. On route-4, a new global route of
+# every net sent untouched nets on other detours and took func setup from the
+# repair estimate of +0.30 ns to -1.22 ns. Around the old wires the detailed
+# router converged badly (4,411 violations after four passes, where the first
+# route had 70), so every signal wire is destroyed and the detailed router
+# routes all nets again along their guides.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+set unguided {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+    && [llength [$net getGuides]] == 0 } {
+    lappend unguided [$net getName]
+  }
+}
+# A net without guides would get no wires. Should the incremental route leave
+# one, every net is routed globally again, as on route-4, and the log says so.
+if { [llength $unguided] > 0 } {
+  utl::warn FLW 947 "[llength $unguided] nets have no global route guides after the incremental\
+    route ([lrange $unguided 0 19]); every net is routed globally again."
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if { ![$net isSpecial] && $wire ne "NULL" } {
@@ -334,7 +356,6 @@ append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$access_args
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
