@@ -40,11 +40,17 @@ EXTRACTION_ROUTE_LAST_ITERATION = 2
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route DETAILED_ROUTE_END_ITERATION=$(EXTRACTION_ROUTE_LAST_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1
 
+# On route-4's database with kept guides, antenna repair after the reroute
+# took three rounds (356, 11 and 3 nets), so nets within 20% of the antenna
+# ratio are repaired too.
+ECO_ANTENNA_MARGIN = 20
+
 # Timing is repaired on the routed database, which route_eco.tcl then routes
 # again and fills as 5_3_fillcell.odb.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk \
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/route.mk \
   $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl scan_hold_list.tcl reserved_pads.tcl fastroute.tcl route_layers.tcl)
-	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_3_route_eco
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_3_route_eco \
+	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN)
 	$(ORFS) do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

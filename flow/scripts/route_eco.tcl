@@ -369,10 +369,11 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 file delete $drc_report
 detailed_route {*}$route_args
 
-# Rerouted long nets can break the antenna rules again.
+# Rerouted long nets can break the antenna rules again. Nets near the limit
+# are repaired as well, because each further round reroutes for 20 minutes.
 set rounds 0
 while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
+  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
   file delete $drc_report
   detailed_route {*}$route_args
   incr rounds
