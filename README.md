@@ -13,9 +13,9 @@ The design is not signed off. Figures come from the runs and commits named in ea
 | Logic cells (buffers and ties aside) | planned 31,000; at most 93,000 (1.5 x the locked 62,000) | 51,386 at LANES=2 (55,957 at LANES=4) | place-scan-3, synth-lanes | 0febdee, 843f2c5 |
 | Utilization at floorplan, scan flops in | 53% | 52.36% with the netlist's own flop cells (53.06% with every flop counted as `sg13g2_sdfrbp_1`) | route-4, `make check-floorplan` | 7f008d0 |
 | Core and die | core-limited, square; die at most 10,150,596 um2 | core 2,486 um (2,485.4 as placed), die 3,186 um, 10,150,596 um2 | route-1 | 4b1869c |
-| Setup, func and capture, slow, 5% OCV | no negative slack | -1.21 ns, 36 endpoints, TNS -14.81 ns after the routed-database repair (-0.55 ns, 81 endpoints, before it, by the stage's own extraction; route-3: -0.56 ns after it) | route-4 (`signoff --only`) | 7f008d0 |
-| Hold, func, slow and fast | no negative slack | met at slow; -0.002 ns at fast on one scan input (`_202005_/SCD`), after the routed-database repair (-0.37 ns slow before it) | route-4 (`signoff --only`) | 7f008d0 |
-| Setup and hold, shift | no negative slack | setup met; hold -0.002 ns at fast on the same scan input, 1 endpoint (capture: the same; route-3: -0.054 ns, 27 endpoints) | route-4 (`signoff --only`) | 7f008d0 |
+| Setup, func and capture, slow, 5% OCV | no negative slack | -0.207 ns, 2 endpoints, TNS -0.23 ns after the repair stage with kept guides (route-4 with a full reroute: -1.21 ns, 36 endpoints; -0.55 ns, 81 endpoints, before the stage) | eco-route-4 (`signoff --only`) | fc28340 on route-4 |
+| Hold, func, slow and fast | no negative slack | met, +0.056 ns at fast after the repair stage (-0.37 ns at slow before it) | eco-route-4 (`signoff --only`) | fc28340 on route-4 |
+| Setup and hold, shift | no negative slack | met in shift and capture at both corners (route-4: hold -0.002 ns at fast on one scan input) | eco-route-4 (`signoff --only`) | fc28340 on route-4 |
 | Latest clock leaf, func, slow | 3.0 ns (own aim) | latest leaf 5.31 ns after the balance (placement parasitics; route-3: 5.05 ns); on the final database the undelayed group's register clock pins lie at 4.25 to 5.37 ns at slow | route-4, `make group-offsets` | 7f008d0 |
 | Shift group offsets (R9) | at least 3 ns a step at fast | 3.76 and 3.78 ns (slow 8.49 and 8.75 ns) | route-4, `make group-offsets` | 7f008d0 |
 | Static IR drop, func, 1.25 x peak | 2% per rail | VDD 0.88%, VSS 0.72% (peak window 61.33 mW, estimate) | route-4, `make func-ir` | 7f008d0 |
@@ -52,9 +52,9 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup is not closed (`slack`, `electrical`). On route-4 the repair stage took func setup at slow from -0.55 ns to an estimated +0.30 ns, but after it routed every net again the database reads -1.21 ns (36 endpoints), as `signoff` times it (`runs/route_4.rst`). The failing endpoints are the correction engine's control registers and the hand-over registers `u_core.result_words`, at the west edge of the east strip, where small gates drive nets of 200 to 270 fF that the new global route sent on detours. The same nets give the 7 slew and 14 capacitance misses at slow. The next step is to keep the global route guides of the nets that the repair leaves alone. Hold misses by 2 ps at fast on one scan input.
-- The clock tree reaches its latest leaf at 5.31 ns, against the 3.0 ns aim, because the balance pads the group roots by up to 2 ns for the test mux branches. On route-4's worst path the launch clock arrives 0.7 ns after the capture clock. Clock slew is 150.3 ps at typ on one pin (limit 150 ps, `clocks`), and port skew now passes in every mode (route-3: `clk_group2` 0.617 ns in shift).
-- DRC (`drc`): route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner stays under 25% (M2Fil.h) with the denser fill of 6f2aec8: 24.10% and 24.63% on route-4, by the kit's density deck run alone, because the keep-out takes no metal. The `drc` item on route-4 had not ended at this commit.
+- Setup is not closed (`slack`, `electrical`). On route-4 the repair stage took func setup at slow from -0.55 ns to an estimated +0.30 ns, but after it routed every net from a new global route the database read -1.21 ns (36 endpoints), as `signoff` times it (`runs/route_4.rst`). Since fc28340 the stage keeps the global route guides of every net that the repair leaves alone. Run on route-4's routed database (`eco-route-4`, `runs/eco_route4.rst`), it gives -0.207 ns on 2 endpoints (TNS -0.23 ns) with hold met in every mode (+0.056 ns), 3 slew pins (worst 2.74 ns) and 2 capacitance pins (worst 313 fF) at slow, by `signoff run --only`. The worst path is now a 35-cell path of the logic with eight wire buffers, not a detour.
+- The clock tree reaches its latest leaf at 5.31 ns, against the 3.0 ns aim, because the balance pads the group roots by up to 2 ns for the test mux branches. On route-4's worst path the launch clock arrives 0.7 ns after the capture clock. On eco-route-4, clock slew at typ passes, but one ADC capture register of group 0 (`_199983_`) is clocked 0.637 ns after the group's mean in shift (limit 0.6 ns, `clocks`); its leaf net serves registers up to 1 mm apart (route-4: clock slew 150.3 ps at typ on one pin, port skew passing).
+- DRC (`drc`): route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner was under 25% (M2Fil.h, 24.10% and 24.63% on route-4), because the keep-out takes no metal. Since 8d82ea8 the fill uses gap fill after the 4.4 um tiles near the keep-out and fills the widest I/O filler, and on route-4's layout the windows reach 27.45% and 31.43%; the kit's density deck then reports no violation and its fill-rule tables no marker. The `drc` item has not yet run with this fill.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the best verdict the design can reach is SIGNOFF OPEN.
 - The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The 200 um centre gap carries them, but the RTL has no register there.
 - The placer puts the SPI and register flops near the core centre, not beside their pads as the plan first had it (`doc/plan.rst`).
