@@ -379,8 +379,35 @@ while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
   incr rounds
 }
 
+# On route-5 one net kept its Metal2 antenna ratio (256 against 200) through
+# five rounds, each adding a diode that the router joined above Metal2. A net
+# left after the rounds loses its wires, is routed again and gets one more
+# round.
+set antenna_report $::env(REPORTS_DIR)/5_3_eco_antennas.log
+if { [check_antennas -report_file $antenna_report] } {
+  set report [open $antenna_report]
+  set stubborn [regexp -all -inline -line {^Net: (\S+)} [read $report]]
+  close $report
+  set names {}
+  foreach { line name } $stubborn {
+    lappend names $name
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Antenna nets routed again: $names"
+  file delete $drc_report
+  detailed_route {*}$route_args
+  if { [check_antennas] } {
+    repair_antennas
+    file delete $drc_report
+    detailed_route {*}$route_args
+  }
+}
+
 # ROUTE CHECKS
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log]
+set antenna_nets [check_antennas -report_file $antenna_report]
 if { ![file exists $drc_report] } {
   utl::error FLW 943 "The router wrote no violation report ($drc_report)."
 }
