@@ -50,6 +50,8 @@ Closed:
 - `equiv` and `rtl` on the bond pads: with the bond pad in the RTL pad wrappers, the `macros` item of `equiv` proves all 2,491 macro inputs equal and every item of `rtl` passes, on the placed database of 18baebc. No routed run has been made with it yet.
 - The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets, placed-design checks, scan shift simulation on the final netlist, four-state reset check, func IR and shift IR at 1.25 times peak, hold-buffer area, top layer of signal wires and the shift group offsets. All of them passed on route-4.
 
+Run `route-5` (RTL 9b69669 with the bond pads of 18baebc, flow 4666b5f from a clean build folder, 8 threads) is the first routed run with the bond pads in the RTL. Its repair stage stopped after five antenna rounds with one net left (FLW-0944), and was resumed from its failed database with the step that c47503d adds; by the stage's own extraction it ends at func setup -0.412 ns (7 endpoints) with hold met in every mode. Its `signoff run --only` items, `drc` and `lvs` were running at this commit.
+
 Open (each stands in `signoff/pending` with its figure):
 
 - Setup is not closed (`slack`, `electrical`). On route-4 the repair stage took func setup at slow from -0.55 ns to an estimated +0.30 ns, but after it routed every net from a new global route the database read -1.21 ns (36 endpoints), as `signoff` times it (`runs/route_4.rst`). Since fc28340 the stage keeps the global route guides of every net that the repair leaves alone. Run on route-4's routed database (`eco-route-4`, `runs/eco_route4.rst`), it gives -0.207 ns on 2 endpoints (TNS -0.23 ns) with hold met in every mode (+0.056 ns), 3 slew pins (worst 2.74 ns) and 2 capacitance pins (worst 313 fF) at slow, by `signoff run --only`. The worst path is now a 35-cell path of the logic with eight wire buffers, not a detour.
