@@ -2,37 +2,37 @@
 
 Hammerhead-IFR is the IF detector and error-correction chip of a two-port vector network analyzer, in IHP SG13G2. It takes four 14-bit receivers (a1, b1, a2, b2) from a DDR ADC at 50 MS/s, mixes each against a shared NCO, waits until 16-sample block sums agree, accumulates a windowed dwell, and applies six-term error correction in block floating point. The corrected S-parameters go to an on-chip trace that the host reads over SPI, while a four-phase handshake steps the synthesizer through the sweep. The chip is one flat level, `hammerhead`, with its 71-pad ring, nine SRAM macros and a 103 MHz core.
 
-![Routed design of run route-4, signal routing on Metal2 to Metal5](runs/layout.png)
+![Routed design of run route-5, signal routing on Metal2 to Metal5](runs/layout.png)
 
 ## Targets and results
 
-The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/` (`runs/index.rst` lists them). The newest routed run is `route-4` (frozen RTL 9b69669, flow 7f008d0, `runs/route_4.rst`): the measurement logic is held below the trace row, the repair stage on the routed database repairs hold in every mode, and the pad straps lie on the manufacturing grid. Its routed database was checked with `signoff run --only`, every item but `bench`, `coverage`, `mutants`, `equiv` and `rtl`, which depend on the RTL alone or were run on the bond pad change after it (see Status). No whole `signoff run` has been made since `route-1` (flow 4b1869c, `runs/route_1.rst`).
+The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/` (`runs/index.rst` lists them). The newest routed run is `route-5` (frozen RTL 9b69669 with the bond pads of 18baebc, flow 4666b5f and the antenna step of c47503d, `runs/route_5.rst`): the first routed run with the bond pads in the netlist, from a clean build folder. Its routed database was checked with `signoff run --only`, every item but `drc`, `frozen`, `rebuilt`, `levels`, `goals`, `faults` and `record`; `drc` on its GDS had not ended when its build folder was lost, so the kit decks have not yet been run on the fill of 8d82ea8. No whole `signoff run` has been made since `route-1` (flow 4b1869c, `runs/route_1.rst`).
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Logic cells (buffers and ties aside) | planned 31,000; at most 93,000 (1.5 x the locked 62,000) | 51,386 at LANES=2 (55,957 at LANES=4) | place-scan-3, synth-lanes | 0febdee, 843f2c5 |
 | Utilization at floorplan, scan flops in | 53% | 52.36% with the netlist's own flop cells (53.06% with every flop counted as `sg13g2_sdfrbp_1`) | route-4, `make check-floorplan` | 7f008d0 |
 | Core and die | core-limited, square; die at most 10,150,596 um2 | core 2,486 um (2,485.4 as placed), die 3,186 um, 10,150,596 um2 | route-1 | 4b1869c |
-| Setup, func and capture, slow, 5% OCV | no negative slack | -0.207 ns, 2 endpoints, TNS -0.23 ns after the repair stage with kept guides (route-4 with a full reroute: -1.21 ns, 36 endpoints; -0.55 ns, 81 endpoints, before the stage) | eco-route-4 (`signoff --only`) | fc28340 on route-4 |
-| Hold, func, slow and fast | no negative slack | met, +0.056 ns at fast after the repair stage (-0.37 ns at slow before it) | eco-route-4 (`signoff --only`) | fc28340 on route-4 |
-| Setup and hold, shift | no negative slack | met in shift and capture at both corners (route-4: hold -0.002 ns at fast on one scan input) | eco-route-4 (`signoff --only`) | fc28340 on route-4 |
-| Latest clock leaf, func, slow | 3.0 ns (own aim) | latest leaf 5.31 ns after the balance (placement parasitics; route-3: 5.05 ns); on the final database the undelayed group's register clock pins lie at 4.25 to 5.37 ns at slow | route-4, `make group-offsets` | 7f008d0 |
-| Shift group offsets (R9) | at least 3 ns a step at fast | 3.76 and 3.78 ns (slow 8.49 and 8.75 ns) | route-4, `make group-offsets` | 7f008d0 |
+| Setup, func and capture, slow, 5% OCV | no negative slack | -0.419 ns, 7 endpoints, TNS -1.89 ns after the repair stage (-0.554 ns, 83 endpoints, before it); eco-route-4, the same stage on route-4's database: -0.207 ns, 2 endpoints | route-5 (`signoff --only`), eco-route-4 | 4666b5f + c47503d, fc28340 on route-4 |
+| Hold, func, slow and fast | no negative slack | met, +0.057 ns at fast after the repair stage (-0.37 ns at slow before it) | route-5 (`signoff --only`) | 4666b5f + c47503d |
+| Setup and hold, shift | no negative slack | met in shift and capture at both corners | route-5 (`signoff --only`) | 4666b5f + c47503d |
+| Latest clock leaf, func, slow | 3.0 ns (own aim) | latest leaf 5.307 ns after the balance (placement parasitics; route-4: 5.31 ns) | route-5 | 4666b5f |
+| Shift group offsets (R9) | at least 3 ns a step at fast | 3.75 and 3.79 ns (slow 8.46 and 8.77 ns) | route-5, `make group-offsets` | 4666b5f + c47503d |
 | Static IR drop, func, 1.25 x peak | 2% per rail | VDD 0.88%, VSS 0.72% (peak window 61.33 mW, estimate) | route-4, `make func-ir` | 7f008d0 |
-| Static IR drop, func workload | 1.6% at the workload's power | VDD 0.45%, VSS 0.35% at 51.0 mW, after the routed-database repair | route-4 (`signoff --only`) | 7f008d0 |
+| Static IR drop, func workload | 1.6% at the workload's power | VDD 0.44%, VSS 0.35% at 50.9 mW, after the routed-database repair | route-5 (`signoff --only`) | 4666b5f + c47503d |
 | Static IR drop, shift, 1.25 x peak | 2% per rail | VDD 0.96%, VSS 0.81% (peak window 93.50 mW, estimate) | route-4, `make shift-ir` | 7f008d0 |
-| Hold buffers | under 8% of cell area | 1.94% (1,527 delay cells, 236 of them on scan inputs) | route-4, `make hold-buffers` | 7f008d0 |
+| Hold buffers | under 8% of cell area | 1.94% (1,528 delay cells) | route-5, `make hold-buffers` | 4666b5f + c47503d |
 | Shift groups | a third of the flops within one, none above 40% | 2,547 / 2,547 / 2,547 (33.3% each) | route-4, `make check-floorplan` | 7f008d0 |
 | Scan chains | six, equal within one flop | 1,273 or 1,274 flops; shift simulation passes on the final netlist | route-4, `make scan-sim` | 7f008d0 |
 | Lost samples, every receiver at 50 MS/s | 0 | 0, from the bench's pin monitors, and LOST agrees | verify | 113ceb5 |
 | Write latency, dwell end to trace write | at most 120 cycles | 100, from the pin monitors, and LATENCY agrees | verify | 113ceb5 |
 | Settle latency, block end to first dwell sample | at most 8 cycles | 3, from the pin monitors, and LATENCY agrees | verify | 113ceb5 |
-| Bench on RTL and on both netlists | every run passes | RTL pass (verify, also at 18baebc); netlists pass (gatesim 14 of 14, after the routed-database repair) | verify, route-4 | 113ceb5, 18baebc, 7f008d0 |
+| Bench on RTL and on both netlists | every run passes | RTL pass (verify, also at 18baebc); netlists pass (gatesim 14 of 14, after the routed-database repair) | verify, route-5 | 113ceb5, 18baebc, 4666b5f + c47503d |
 | Coverage | 90% of lines and of branches | 100% lines, 98.99% branches | verify | 113ceb5 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | verify | 113ceb5 |
-| DRC and LVS | clean | DRC: route-3 before the repair had 730 off-grid markers at the pad straps (main deck, fixed in 6e12dc0) and 2 M2Fil.h windows at the north-east corner (density deck); on route-4 the kit's density deck, run alone on the GDS, gives the same 2 windows at 24.10% and 24.63% (23.46% and 23.35% on route-3), and `drc` had not ended when this was written. LVS passes (route-3, before the repair) | route-3, route-4 | cb0e0aa, 7f008d0 |
+| DRC and LVS | clean | DRC: route-3 before the repair had 730 off-grid markers at the pad straps (main deck, fixed in 6e12dc0) and 2 M2Fil.h windows at the north-east corner (density deck); on route-4 the kit's density deck, run alone on the GDS, gives the same 2 windows at 24.10% and 24.63% (23.46% and 23.35% on route-3), and `drc` had not ended when this was written. LVS passes on route-5's GDS (26 of 26 items, 2,803 s). `drc` has not run on the fill of 8d82ea8 | route-3, route-4, route-5 | cb0e0aa, 7f008d0, 4666b5f + c47503d |
 
-`verify` is `make verify` (`signoff run --only lock,design,bench,coverage,mutants`) on the frozen RTL with the bench of 113ceb5, run again at 18baebc with the bond pads in the RTL (same figures). The own checks of route-4 ran by their make targets with the paths of its build folder, from a checkout of 7f008d0.
+`verify` is `make verify` (`signoff run --only lock,design,bench,coverage,mutants`) on the frozen RTL with the bench of 113ceb5, run again at 18baebc with the bond pads in the RTL (same figures). The own checks of route-4 ran by their make targets with the paths of its build folder, from a checkout of 7f008d0; on route-5, `make hold-buffers`, `top-layer`, `check-floorplan` and `group-offsets` ran the same way, and the rows of the other own checks still name route-4. `4666b5f + c47503d` is route-5's flow: its repair stage was resumed after FLW-0944 with the step that c47503d adds (`runs/route_5.rst`).
 
 ## Status
 
@@ -46,17 +46,17 @@ Closed:
 - Self-checking top-level testbench of seven runs. Its figures come from monitors on the pins, and the chip's LOST and LATENCY registers must agree with them. The bench, coverage and mutant checks of `signoff` pass (`runs/mutants.rst`), also with the bond pads in the RTL (18baebc).
 - The flow from RTL to GDS with seal ring and fill, from make (`make gds`), and the hand-off (`make handoff HANDOFF_RUN=<run>`: GDS, netlists with and without supplies, abstract LEF, Liberty and SPEF per corner, SDC per mode, pinout, chain definitions and both IR reports, each read back once by a tool that uses it, with a manifest). Built and read back on route-1 (`runs/handoff_route1.rst`).
 - Floorplan by data flow: the correction engine is steered into a 627 um east strip, the measurement logic (capture, FIFOs, lanes, NCO, window and settling controller) into one region below the trace row, the group clock muxes and delay lines form one fixed cluster, and the centre gap is sized from its crossing count (`runs/closure_1.rst`, `runs/route_3.rst`, `runs/route_4.rst`, `make region-density`). Route-4 routes clean and its chains end at their pads, so shift setup is met.
-- The repair stage on the routed database is part of `make route`. On route-4 it met hold in every mode at both corners, the scan inputs of capture and shift included, but for one scan input 2 ps short at fast.
-- `equiv` and `rtl` on the bond pads: with the bond pad in the RTL pad wrappers, the `macros` item of `equiv` proves all 2,491 macro inputs equal and every item of `rtl` passes, on the placed database of 18baebc. No routed run has been made with it yet.
-- The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets, placed-design checks, scan shift simulation on the final netlist, four-state reset check, func IR and shift IR at 1.25 times peak, hold-buffer area, top layer of signal wires and the shift group offsets. All of them passed on route-4.
+- The repair stage on the routed database is part of `make route`. On route-5 it met hold in every mode at both corners, the scan inputs of capture and shift included (worst +0.057 ns at fast).
+- `equiv` and `rtl` on the bond pads: with the bond pad in the RTL pad wrappers, `equiv` and `rtl` pass on route-5's routed database, and LVS passes on its GDS.
+- The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets, placed-design checks, scan shift simulation on the final netlist, four-state reset check, func IR and shift IR at 1.25 times peak, hold-buffer area, top layer of signal wires and the shift group offsets. All of them passed on route-4; hold buffers, top layer, floorplan and group offsets also on route-5.
 
-Run `route-5` (RTL 9b69669 with the bond pads of 18baebc, flow 4666b5f from a clean build folder, 8 threads) is the first routed run with the bond pads in the RTL. Its repair stage stopped after five antenna rounds with one net left (FLW-0944), and was resumed from its failed database with the step that c47503d adds; by the stage's own extraction it ends at func setup -0.412 ns (7 endpoints) with hold met in every mode. Its `signoff run --only` items, `drc` and `lvs` were running at this commit.
+Run `route-5` (RTL 9b69669 with the bond pads of 18baebc, flow 4666b5f from a clean build folder, 8 threads) is the first routed run with the bond pads in the RTL. Its repair stage stopped after five antenna rounds with one net left (FLW-0944), and was resumed from its failed database with the step that c47503d adds. `signoff run --only` then gave 22 items passed and `routing`, `slack`, `clocks` and `electrical` open (`runs/route_5.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup is not closed (`slack`, `electrical`). On route-4 the repair stage took func setup at slow from -0.55 ns to an estimated +0.30 ns, but after it routed every net from a new global route the database read -1.21 ns (36 endpoints), as `signoff` times it (`runs/route_4.rst`). Since fc28340 the stage keeps the global route guides of every net that the repair leaves alone. Run on route-4's routed database (`eco-route-4`, `runs/eco_route4.rst`), it gives -0.207 ns on 2 endpoints (TNS -0.23 ns) with hold met in every mode (+0.056 ns), 3 slew pins (worst 2.74 ns) and 2 capacitance pins (worst 313 fF) at slow, by `signoff run --only`. The worst path is now a 35-cell path of the logic with eight wire buffers, not a detour.
-- The clock tree reaches its latest leaf at 5.31 ns, against the 3.0 ns aim, because the balance pads the group roots by up to 2 ns for the test mux branches. On route-4's worst path the launch clock arrives 0.7 ns after the capture clock. On eco-route-4, clock slew at typ passes, but one ADC capture register of group 0 (`_199983_`) is clocked 0.637 ns after the group's mean in shift (limit 0.6 ns, `clocks`); its leaf net serves registers up to 1 mm apart (route-4: clock slew 150.3 ps at typ on one pin, port skew passing).
-- DRC (`drc`): route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner was under 25% (M2Fil.h, 24.10% and 24.63% on route-4), because the keep-out takes no metal. Since 8d82ea8 the fill uses gap fill after the 4.4 um tiles near the keep-out and fills the widest I/O filler, and on route-4's layout the windows reach 27.45% and 31.43%; the kit's density deck then reports no violation and its fill-rule tables no marker. The `drc` item has not yet run with this fill.
+- Setup is not closed (`slack`, `electrical`). On route-5 func setup at slow misses by 0.419 ns on 7 endpoints (TNS -1.89 ns); the worst path starts at `_199142_`, a `sg13g2_sdfrbpq_1` whose output drives 301 fF with a 1.89 ns slew, which the repair stage did not resize. 3 pins miss the slew limit (worst 2.677 ns against 2.507 ns) and 4 the capacitance limit (worst 314 fF against 300 fF). On route-4 the repair stage took func setup at slow from -0.55 ns to an estimated +0.30 ns, but after it routed every net from a new global route the database read -1.21 ns (36 endpoints), as `signoff` times it (`runs/route_4.rst`). Since fc28340 the stage keeps the global route guides of every net that the repair leaves alone. Run on route-4's routed database (`eco-route-4`, `runs/eco_route4.rst`), it gives -0.207 ns on 2 endpoints (TNS -0.23 ns) with hold met in every mode (+0.056 ns), 3 slew pins (worst 2.74 ns) and 2 capacitance pins (worst 313 fF) at slow, by `signoff run --only`. The worst path is now a 35-cell path of the logic with eight wire buffers, not a detour.
+- The clock tree reaches its latest leaf at 5.31 ns, against the 3.0 ns aim, because the balance pads the group roots by up to 2 ns for the test mux branches. On route-4's worst path the launch clock arrives 0.7 ns after the capture clock. On eco-route-4 and route-5, clock slew at typ passes, but one ADC capture register of group 0 (`_199983_`) is clocked 0.637 and 0.627 ns after the group's mean in shift (limit 0.6 ns, `clocks`); its leaf net serves registers up to 1 mm apart (route-4: clock slew 150.3 ps at typ on one pin, port skew passing).
+- DRC (`drc`): route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner was under 25% (M2Fil.h, 24.10% and 24.63% on route-4), because the keep-out takes no metal. Since 8d82ea8 the fill uses gap fill after the 4.4 um tiles near the keep-out and fills the widest I/O filler, and on route-4's layout the windows reach 27.45% and 31.43%; the kit's density deck then reports no violation and its fill-rule tables no marker. The `drc` item has not yet run with this fill: on route-5 it had not ended when the run's build folder was lost.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the best verdict the design can reach is SIGNOFF OPEN.
 - The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The 200 um centre gap carries them, but the RTL has no register there.
 - The placer puts the SPI and register flops near the core centre, not beside their pads as the plan first had it (`doc/plan.rst`).
