@@ -73,3 +73,19 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(SEAL_RING) $(FLOW_DIR)/scripts/
 	$(KLAYOUT_PDK) klayout -n sg13g2 -zz -r $(FLOW_DIR)/scripts/fill.py \
 	  -rd input=$(RESULTS)/6_1_merged.gds -rd def_file=$(RESULTS)/6_final.def \
 	  -rd seal_ring=$(SEAL_RING) -rd output=$@ 2>&1 | tee $(BUILD_PATH)/logs/6_2_fill.log
+
+# TOUCH-UP TRIAL, NOT IN THE FLOW
+# route_touchup.tcl repairs once more on the repair stage's extraction of its
+# final wires and routes only the nets that it changes, into 5_4_touchup.odb,
+# which nothing else reads. Tried on route-6 (runs/touchup_6.rst): estimate
+# +0.084 ns, -0.788 ns once routed, against -0.412 ns before it.
+TOUCHUP_SETUP_MARGIN = 0.1
+
+.PHONY: touchup
+
+touchup: $(RESULTS)/5_4_touchup.odb
+
+$(RESULTS)/5_4_touchup.odb: $(RESULTS)/5_route.odb $(addprefix $(FLOW_DIR)/scripts/,route_touchup.tcl eco_common.tcl)
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_touchup.tcl) RUN_LOG_NAME_STEM=5_4_route_touchup \
+	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) TOUCHUP_SETUP_MARGIN=$(TOUCHUP_SETUP_MARGIN) \
+	  ECO_COMMON_TCL=$(abspath $(FLOW_DIR)/scripts/eco_common.tcl)

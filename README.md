@@ -6,31 +6,31 @@ Hammerhead-IFR is the IF detector and error-correction chip of a two-port vector
 
 ## Targets and results
 
-The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/` (`runs/index.rst` lists them). The newest routed run is `route-5` (frozen RTL 9b69669 with the bond pads of 18baebc, flow 4666b5f and the antenna step of c47503d, `runs/route_5.rst`): the first routed run with the bond pads in the netlist, from a clean build folder. Its routed database was checked with `signoff run --only`, every item but `drc`, `frozen`, `rebuilt`, `levels`, `goals`, `faults` and `record`; `drc` on its GDS had not ended when its build folder was lost, so the kit decks have not yet been run on the fill of 8d82ea8. No whole `signoff run` has been made since `route-1` (flow 4b1869c, `runs/route_1.rst`).
+The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/` (`runs/index.rst` lists them). The newest whole run is `route-6`: `make signoff` on a clean checkout of 26feee6 with an empty build folder (RTL 9b69669 with the bond pads of 18baebc, flow 4666b5f with the antenna step of c47503d, 8 threads, `runs/route_6.rst`), 3 hours 36 minutes from RTL to the last own check. It reproduced route-5 (`runs/route_5.rst`) figure for figure and ended `SIGNOFF FAIL`: 24 items passed, `drc` failed only on the pending row that it showed to be obsolete (no marker; the row is removed), `record` on the figures of route-1 in `runs/signoff.csv`, and `routing`, `slack`, `clocks` and `electrical` are open. Every own check passed.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Logic cells (buffers and ties aside) | planned 31,000; at most 93,000 (1.5 x the locked 62,000) | 51,386 at LANES=2 (55,957 at LANES=4) | place-scan-3, synth-lanes | 0febdee, 843f2c5 |
-| Utilization at floorplan, scan flops in | 53% | 52.36% with the netlist's own flop cells (53.06% with every flop counted as `sg13g2_sdfrbp_1`) | route-4, `make check-floorplan` | 7f008d0 |
+| Utilization at floorplan, scan flops in | 53% | 52.36% with the netlist's own flop cells (53.06% with every flop counted as `sg13g2_sdfrbp_1`) | route-6, `make check-floorplan` | 26feee6 |
 | Core and die | core-limited, square; die at most 10,150,596 um2 | core 2,486 um (2,485.4 as placed), die 3,186 um, 10,150,596 um2 | route-1 | 4b1869c |
 | Setup, func and capture, slow, 5% OCV | no negative slack | -0.419 ns, 7 endpoints, TNS -1.89 ns after the repair stage (-0.554 ns, 83 endpoints, before it); eco-route-4, the same stage on route-4's database: -0.207 ns, 2 endpoints | route-5 (`signoff --only`), eco-route-4 | 4666b5f + c47503d, fc28340 on route-4 |
 | Hold, func, slow and fast | no negative slack | met, +0.057 ns at fast after the repair stage (-0.37 ns at slow before it) | route-5 (`signoff --only`) | 4666b5f + c47503d |
 | Setup and hold, shift | no negative slack | met in shift and capture at both corners | route-5 (`signoff --only`) | 4666b5f + c47503d |
 | Latest clock leaf, func, slow | 3.0 ns (own aim) | latest leaf 5.307 ns after the balance (placement parasitics; route-4: 5.31 ns) | route-5 | 4666b5f |
 | Shift group offsets (R9) | at least 3 ns a step at fast | 3.75 and 3.79 ns (slow 8.46 and 8.77 ns) | route-5, `make group-offsets` | 4666b5f + c47503d |
-| Static IR drop, func, 1.25 x peak | 2% per rail | VDD 0.88%, VSS 0.72% (peak window 61.33 mW, estimate) | route-4, `make func-ir` | 7f008d0 |
+| Static IR drop, func, 1.25 x peak | 2% per rail | VDD 0.85%, VSS 0.63% (peak window 61.32 mW, estimate) | route-6, `make func-ir` | 26feee6 |
 | Static IR drop, func workload | 1.6% at the workload's power | VDD 0.44%, VSS 0.35% at 50.9 mW, after the routed-database repair | route-5 (`signoff --only`) | 4666b5f + c47503d |
-| Static IR drop, shift, 1.25 x peak | 2% per rail | VDD 0.96%, VSS 0.81% (peak window 93.50 mW, estimate) | route-4, `make shift-ir` | 7f008d0 |
+| Static IR drop, shift, 1.25 x peak | 2% per rail | VDD 0.91%, VSS 0.81% (peak window 93.47 mW, estimate) | route-6, `make shift-ir` | 26feee6 |
 | Hold buffers | under 8% of cell area | 1.94% (1,528 delay cells) | route-5, `make hold-buffers` | 4666b5f + c47503d |
-| Shift groups | a third of the flops within one, none above 40% | 2,547 / 2,547 / 2,547 (33.3% each) | route-4, `make check-floorplan` | 7f008d0 |
-| Scan chains | six, equal within one flop | 1,273 or 1,274 flops; shift simulation passes on the final netlist | route-4, `make scan-sim` | 7f008d0 |
+| Shift groups | a third of the flops within one, none above 40% | 2,547 / 2,547 / 2,547 (33.3% each) | route-6, `make check-floorplan` | 26feee6 |
+| Scan chains | six, equal within one flop | 1,273 or 1,274 flops; shift simulation passes on the final netlist | route-6, `make scan-sim` | 26feee6 |
 | Lost samples, every receiver at 50 MS/s | 0 | 0, from the bench's pin monitors, and LOST agrees | verify | 113ceb5 |
 | Write latency, dwell end to trace write | at most 120 cycles | 100, from the pin monitors, and LATENCY agrees | verify | 113ceb5 |
 | Settle latency, block end to first dwell sample | at most 8 cycles | 3, from the pin monitors, and LATENCY agrees | verify | 113ceb5 |
 | Bench on RTL and on both netlists | every run passes | RTL pass (verify, also at 18baebc); netlists pass (gatesim 14 of 14, after the routed-database repair) | verify, route-5 | 113ceb5, 18baebc, 4666b5f + c47503d |
 | Coverage | 90% of lines and of branches | 100% lines, 98.99% branches | verify | 113ceb5 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | verify | 113ceb5 |
-| DRC and LVS | clean | DRC: route-3 before the repair had 730 off-grid markers at the pad straps (main deck, fixed in 6e12dc0) and 2 M2Fil.h windows at the north-east corner (density deck); on route-4 the kit's density deck, run alone on the GDS, gives the same 2 windows at 24.10% and 24.63% (23.46% and 23.35% on route-3), and `drc` had not ended when this was written. LVS passes on route-5's GDS (26 of 26 items, 2,803 s). `drc` has not run on the fill of 8d82ea8 | route-3, route-4, route-5 | cb0e0aa, 7f008d0, 4666b5f + c47503d |
+| DRC and LVS | clean | DRC clean: the kit's 863 KLayout rules and density deck give no marker on the GDS with seal ring and fill (`drc_violations` 0); LVS 26 of 26 items | route-6 (whole `make signoff`) | 26feee6 |
 
 `verify` is `make verify` (`signoff run --only lock,design,bench,coverage,mutants`) on the frozen RTL with the bench of 113ceb5, run again at 18baebc with the bond pads in the RTL (same figures). The own checks of route-4 ran by their make targets with the paths of its build folder, from a checkout of 7f008d0; on route-5, `make hold-buffers`, `top-layer`, `check-floorplan` and `group-offsets` ran the same way, and the rows of the other own checks still name route-4. `4666b5f + c47503d` is route-5's flow: its repair stage was resumed after FLW-0944 with the step that c47503d adds (`runs/route_5.rst`).
 
@@ -56,7 +56,7 @@ Open (each stands in `signoff/pending` with its figure):
 
 - Setup is not closed (`slack`, `electrical`). On route-5 func setup at slow misses by 0.419 ns on 7 endpoints (TNS -1.89 ns); the worst path starts at `_199142_`, a `sg13g2_sdfrbpq_1` whose output drives 301 fF with a 1.89 ns slew, which the repair stage did not resize. 3 pins miss the slew limit (worst 2.677 ns against 2.507 ns) and 4 the capacitance limit (worst 314 fF against 300 fF). On route-4 the repair stage took func setup at slow from -0.55 ns to an estimated +0.30 ns, but after it routed every net from a new global route the database read -1.21 ns (36 endpoints), as `signoff` times it (`runs/route_4.rst`). Since fc28340 the stage keeps the global route guides of every net that the repair leaves alone. Run on route-4's routed database (`eco-route-4`, `runs/eco_route4.rst`), it gives -0.207 ns on 2 endpoints (TNS -0.23 ns) with hold met in every mode (+0.056 ns), 3 slew pins (worst 2.74 ns) and 2 capacitance pins (worst 313 fF) at slow, by `signoff run --only`. The worst path is now a 35-cell path of the logic with eight wire buffers, not a detour.
 - The clock tree reaches its latest leaf at 5.31 ns, against the 3.0 ns aim, because the balance pads the group roots by up to 2 ns for the test mux branches. On route-4's worst path the launch clock arrives 0.7 ns after the capture clock. On eco-route-4 and route-5, clock slew at typ passes, but one ADC capture register of group 0 (`_199983_`) is clocked 0.637 and 0.627 ns after the group's mean in shift (limit 0.6 ns, `clocks`); its leaf net serves registers up to 1 mm apart (route-4: clock slew 150.3 ps at typ on one pin, port skew passing).
-- DRC (`drc`): route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner was under 25% (M2Fil.h, 24.10% and 24.63% on route-4), because the keep-out takes no metal. Since 8d82ea8 the fill uses gap fill after the 4.4 um tiles near the keep-out and fills the widest I/O filler, and on route-4's layout the windows reach 27.45% and 31.43%; the kit's density deck then reports no violation and its fill-rule tables no marker. The `drc` item has not yet run with this fill: on route-5 it had not ended when the run's build folder was lost.
+- DRC is closed: on route-6 the kit's decks give no marker. Before it, route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner was under 25% (M2Fil.h, 24.10% and 24.63% on route-4), because the keep-out takes no metal. Since 8d82ea8 the fill uses gap fill after the 4.4 um tiles near the keep-out and fills the widest I/O filler, and on route-4's layout the windows reach 27.45% and 31.43%; the kit's density deck then reports no violation and its fill-rule tables no marker. On route-6 the `drc` item ran on this fill and found nothing.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the best verdict the design can reach is SIGNOFF OPEN.
 - The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The 200 um centre gap carries them, but the RTL has no register there.
 - The placer puts the SPI and register flops near the core centre, not beside their pads as the plan first had it (`doc/plan.rst`).
@@ -85,7 +85,8 @@ The test command is `make ci`, which `.ci/run` calls after installing missing De
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
 | `make region-density` | placed cell area and density of each floorplan region |
 | `make func-ir`, `make shift-ir`, `make hold-buffers`, `make top-layer`, `make group-offsets` | the project's own checks on the final database, each with a `-bad` twin |
-| `make signoff` | the flow to GDS, the whole sign-off run and every own check; route-4 took about 3 hours 45 minutes from placement to the GDS on 8 threads, and a whole sign-off run takes about two more |
+| `make signoff` | the flow to GDS, the whole sign-off run and every own check; on route-6 it took 3 hours 36 minutes from a clean build folder (1 h 55 min to the GDS on 8 threads, 69 min of `signoff run` on 8 cores, 32 min of own checks) |
+| `make touchup` | a second repair on the routed database into `5_4_touchup.odb`, which the flow does not use (`runs/touchup_6.rst`) |
 
 | Folder | Contents |
 |---|---|
