@@ -7,11 +7,11 @@ hammerhead,core_area_um2,6.17249e+06
 hammerhead,die_area_um2,1.01506e+07
 hammerhead,excepted_endpoints,9016
 hammerhead,exceptions,30
-hammerhead,hold_slack_ns,-0.46103
+hammerhead,hold_slack_ns,0.056813
 hammerhead,max_delays_ns,48.416
 hammerhead,period_ns,9.708
-hammerhead,power_mw,53.6726
-hammerhead,setup_slack_ns,-2.81792
+hammerhead,power_mw,50.9382
+hammerhead,setup_slack_ns,-0.419338
 hammerhead,synth_cells,106122
-hammerhead,timed_endpoints,47688
-hammerhead,wire_length_um,5.92017e+06
+hammerhead,timed_endpoints,48006
+hammerhead,wire_length_um,6.07481e+06
