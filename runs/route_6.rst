@@ -47,7 +47,7 @@ Sign-off
     FAIL  record       12 of 18 items passed, 0 s
     SIGNOFF FAIL hammerhead (not signed off): 24 passed; failed: drc, record; open: routing, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
-``drc`` ran the kit's 863 KLayout rules and the density deck on the GDS and found no marker (``drc_violations`` 0), and the GDS holds every shape and cell of the database. It fails only because ``signoff/pending`` still held a row for it; the row is removed with this record. ``record`` fails because ``runs/signoff.csv`` still held route-1's figures (setup -2.818 ns, hold -0.461 ns, 53.67 mW); it is renewed from the run that the README names as newest.
+``drc`` ran the kit's 863 KLayout rules and the density deck on the GDS and found no marker (``drc_violations`` 0), and the GDS holds every shape and cell of the database. It fails only because ``signoff/pending`` still held a row for it; the row is removed with this record. ``record`` fails because ``runs/signoff.csv`` still held route-1's figures (setup -2.818 ns, hold -0.461 ns, 53.67 mW); its figures were renewed from route-6's build folder by ``signoff run --only slack,power,routing,constrained,record --record`` and ``--only exceptions,record --record`` (same figures as above; ``exceptions`` 28, 8,699 excepted endpoints).
 
 The open items are those of route-5, with the same figures: setup -0.419 ns at slow on 7 endpoints (TNS -1.894 ns) from ``_199142_/Q`` (``sg13g2_sdfrbpq_1`` driving 301 fF with a 1.89 ns slew) to ``_195514_/D``; 3 slew pins (worst ``_197888_/D`` 2.677 ns against 2.507 ns) and 4 capacitance pins (worst ``_198703_/Q`` 314 fF against 300 fF); ``clk_group0`` port skew 0.627 ns in shift (``_199983_``); and ``routing:top_layer``, the tool row. Hold is met in every mode (+0.057 ns). ``lvs`` 26 of 26, ``gatesim`` 14 of 14, ``equiv``, ``rtl``, ``bench``, ``coverage`` (100% lines, 98.99% branches), ``mutants`` (26 of 30, 17 of 20), ``ir`` (VDD 0.44%, VSS 0.35% at 50.94 mW), ``power``, ``macros``, ``grid``, ``antenna``, ``sdc``, ``exceptions``, ``constrained``, ``crossings`` and ``corners`` pass.
 

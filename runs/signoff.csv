@@ -5,8 +5,8 @@ hammerhead,bench_write_latency_cycles,100
 hammerhead,cell_area_um2,1.28884e+06
 hammerhead,core_area_um2,6.17249e+06
 hammerhead,die_area_um2,1.01506e+07
-hammerhead,excepted_endpoints,9016
-hammerhead,exceptions,30
+hammerhead,excepted_endpoints,8699
+hammerhead,exceptions,28
 hammerhead,hold_slack_ns,0.056813
 hammerhead,max_delays_ns,48.416
 hammerhead,period_ns,9.708

@@ -6,7 +6,7 @@ Hammerhead-IFR is the IF detector and error-correction chip of a two-port vector
 
 ## Targets and results
 
-The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/` (`runs/index.rst` lists them). The newest whole run is `route-6`: `make signoff` on a clean checkout of 26feee6 with an empty build folder (RTL 9b69669 with the bond pads of 18baebc, flow 4666b5f with the antenna step of c47503d, 8 threads, `runs/route_6.rst`), 3 hours 36 minutes from RTL to the last own check. It reproduced route-5 (`runs/route_5.rst`) figure for figure and ended `SIGNOFF FAIL`: 24 items passed, `drc` failed only on the pending row that it showed to be obsolete (no marker; the row is removed), `record` on the figures of route-1 in `runs/signoff.csv`, and `routing`, `slack`, `clocks` and `electrical` are open. Every own check passed.
+The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/` (`runs/index.rst` lists them). The newest whole run is `route-6`: `make signoff` on a clean checkout of 26feee6 with an empty build folder (RTL 9b69669 with the bond pads of 18baebc, flow 4666b5f with the antenna step of c47503d, 8 threads, `runs/route_6.rst`), 3 hours 36 minutes from RTL to the last own check. It reproduced route-5 (`runs/route_5.rst`) figure for figure and ended `SIGNOFF FAIL`: 24 items passed, `drc` failed only on the pending row that it showed to be obsolete (no marker; the row is removed), `record` on the figures of route-1 in `runs/signoff.csv` (since renewed from route-6), and `routing`, `slack`, `clocks` and `electrical` are open. Every own check passed.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
