@@ -49,21 +49,21 @@ Closed:
 - The repair stage on the routed database is part of `make route`. On route-5 it met hold in every mode at both corners, the scan inputs of capture and shift included (worst +0.057 ns at fast).
 - `equiv` and `rtl` on the bond pads: with the bond pad in the RTL pad wrappers, `equiv` and `rtl` pass on route-5's routed database, and LVS passes on its GDS.
 - The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets, placed-design checks, scan shift simulation on the final netlist, four-state reset check, func IR and shift IR at 1.25 times peak, hold-buffer area, top layer of signal wires and the shift group offsets. All of them passed on route-4; hold buffers, top layer, floorplan and group offsets also on route-5.
+- DRC is closed: on route-6 the kit's decks give no marker. Before it, route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner was under 25% (M2Fil.h, 24.10% and 24.63% on route-4), because the keep-out takes no metal. Since 8d82ea8 the fill uses gap fill after the 4.4 um tiles near the keep-out and fills the widest I/O filler, and on route-4's layout the windows reach 27.45% and 31.43%; the kit's density deck then reports no violation and its fill-rule tables no marker. On route-6 the `drc` item ran on this fill and found nothing.
 
 Run `route-5` (RTL 9b69669 with the bond pads of 18baebc, flow 4666b5f from a clean build folder, 8 threads) is the first routed run with the bond pads in the RTL. Its repair stage stopped after five antenna rounds with one net left (FLW-0944), and was resumed from its failed database with the step that c47503d adds. `signoff run --only` then gave 22 items passed and `routing`, `slack`, `clocks` and `electrical` open (`runs/route_5.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup is not closed (`slack`, `electrical`). On route-5 func setup at slow misses by 0.419 ns on 7 endpoints (TNS -1.89 ns); the worst path starts at `_199142_`, a `sg13g2_sdfrbpq_1` whose output drives 301 fF with a 1.89 ns slew, which the repair stage did not resize. 3 pins miss the slew limit (worst 2.677 ns against 2.507 ns) and 4 the capacitance limit (worst 314 fF against 300 fF). On route-4 the repair stage took func setup at slow from -0.55 ns to an estimated +0.30 ns, but after it routed every net from a new global route the database read -1.21 ns (36 endpoints), as `signoff` times it (`runs/route_4.rst`). Since fc28340 the stage keeps the global route guides of every net that the repair leaves alone. Run on route-4's routed database (`eco-route-4`, `runs/eco_route4.rst`), it gives -0.207 ns on 2 endpoints (TNS -0.23 ns) with hold met in every mode (+0.056 ns), 3 slew pins (worst 2.74 ns) and 2 capacitance pins (worst 313 fF) at slow, by `signoff run --only`. The worst path is now a 35-cell path of the logic with eight wire buffers, not a detour.
+- Setup is not closed (`slack`, `electrical`). On route-5, and again on route-6, func setup at slow misses by 0.419 ns on 7 endpoints (TNS -1.89 ns); the worst path starts at `_199142_`, a `sg13g2_sdfrbpq_1` whose output drives 301 fF with a 1.89 ns slew, which the repair stage did not resize. 3 pins miss the slew limit (worst 2.677 ns against 2.507 ns) and 4 the capacitance limit (worst 314 fF against 300 fF). On route-4 the repair stage took func setup at slow from -0.55 ns to an estimated +0.30 ns, but after it routed every net from a new global route the database read -1.21 ns (36 endpoints), as `signoff` times it (`runs/route_4.rst`). Since fc28340 the stage keeps the global route guides of every net that the repair leaves alone. Run on route-4's routed database (`eco-route-4`, `runs/eco_route4.rst`), it gives -0.207 ns on 2 endpoints (TNS -0.23 ns) with hold met in every mode (+0.056 ns), 3 slew pins (worst 2.74 ns) and 2 capacitance pins (worst 313 fF) at slow, by `signoff run --only`. The worst path is now a 35-cell path of the logic with eight wire buffers, not a detour. A second repair on route-6's routed database, rerouting only the nets that it changed (`make touchup`, not in the flow), estimated +0.084 ns but gave -0.788 ns on 22 endpoints once routed (`runs/touchup_6.rst`).
 - The clock tree reaches its latest leaf at 5.31 ns, against the 3.0 ns aim, because the balance pads the group roots by up to 2 ns for the test mux branches. On route-4's worst path the launch clock arrives 0.7 ns after the capture clock. On eco-route-4 and route-5, clock slew at typ passes, but one ADC capture register of group 0 (`_199983_`) is clocked 0.637 and 0.627 ns after the group's mean in shift (limit 0.6 ns, `clocks`); its leaf net serves registers up to 1 mm apart (route-4: clock slew 150.3 ps at typ on one pin, port skew passing).
-- DRC is closed: on route-6 the kit's decks give no marker. Before it, route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner was under 25% (M2Fil.h, 24.10% and 24.63% on route-4), because the keep-out takes no metal. Since 8d82ea8 the fill uses gap fill after the 4.4 um tiles near the keep-out and fills the widest I/O filler, and on route-4's layout the windows reach 27.45% and 31.43%; the kit's density deck then reports no violation and its fill-rule tables no marker. On route-6 the `drc` item ran on this fill and found nothing.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the best verdict the design can reach is SIGNOFF OPEN.
 - The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The 200 um centre gap carries them, but the RTL has no register there.
 - The placer puts the SPI and register flops near the core centre, not beside their pads as the plan first had it (`doc/plan.rst`).
 - Four mutants survive in the all draw and three in control; `runs/mutants.rst` explains each. `hh_delay_line` and `hh_clock_mux` are kept out of the mutant draw, with the reason in `signoff/hammerhead.toml`.
 - The func IR figure simulates 64 of the 512 points of the sweep; every power and drop figure of both IR reports rests on the typical Liberty only.
 - The cell count is 1.66 times the planned 31,000, mainly the correction engine's four 28x28 multipliers.
-- No whole `make signoff` has run from a clean checkout since route-1. Route-4 took about 3 hours 40 minutes from placement to the GDS on 8 threads, and its `signoff run --only` items about 45 minutes more.
+- The hand-off views were last built and read back on route-1 (`runs/handoff_route1.rst`); they have not been rebuilt from route-6's database, and release 1.0 has not been made, since the design is not signed off.
 
 ## Using the repository
 
