@@ -18,6 +18,64 @@ foreach net $clock_nets {
   }
 }
 
+# FAR LEAVES
+# Sinks scattered over the core, such as the ADC pointer registers, end up on
+# leaves whose registers lie up to 1.1 mm from the buffer. On route-6 such a
+# register came 0.63 ns later than the mean of its group's port registers in
+# shift. Every register more than 200 um from its leaf buffer therefore gets a
+# buffer of its own cluster (150 um across at most), placed at the cluster's
+# centre, and the balance below pads the rest of the leaf to it.
+set far_reach [ord::microns_to_dbu 200]
+set cluster_reach [ord::microns_to_dbu 150]
+set far_buffers 0
+foreach net $clock_nets {
+  set driver [clock_balance::driver $net]
+  if { $driver eq "" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || ![clock_balance::is_register_clock $iterm] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $far_reach } {
+      lappend far [list $x $y $iterm [expr { abs($x - $driver_x) + abs($y - $driver_y) }]]
+    }
+  }
+  set far [lsort -integer -decreasing -index 3 $far]
+  while { [llength $far] > 0 } {
+    lassign [lindex $far 0] seed_x seed_y
+    set cluster {}
+    set rest {}
+    foreach load $far {
+      lassign $load x y
+      if { abs($x - $seed_x) + abs($y - $seed_y) <= $cluster_reach } {
+        lappend cluster $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach load $cluster {
+      set sum_x [expr { $sum_x + [lindex $load 0] }]
+      set sum_y [expr { $sum_y + [lindex $load 1] }]
+    }
+    set location [list [expr { $sum_x / [llength $cluster] }] [expr { $sum_y / [llength $cluster] }]]
+    set output [clock_balance::add_buffer sg13g2_buf_8 $net $location]
+    foreach load $cluster {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr far_buffers
+  }
+}
+puts "Far leaves: $far_buffers buffers"
+
 # DELAY LINE OUTPUTS
 # The tree builder moves each group mux to the middle of its group, up to
 # 1,100 um away from the delay line that feeds it in shift, and leaves a
