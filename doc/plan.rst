@@ -60,6 +60,8 @@ The three clocks are mutually asynchronous. Every crossing goes through a FIFO w
 
 The three group muxes and both delay lines form one cluster, placed and fixed before global placement (``flow/scripts/place_regions.tcl``). It sits in channel 2 on the centre gap, the point nearest the core centre that the ``clk`` pad reaches through the gap between the trace macros without crossing a macro. The mux row is flanked by the two lines, each ending beside the mux it feeds, and the second line runs back along its row so that it starts where the first ends. The tree builder sees the clock pad net end at the cluster and builds each group's tree below its mux. The ADC and SPI test muxes are not in the cluster. After global placement each goes to the middle of its own registers (``flow/scripts/post_global_place.tcl``), so that in ``func`` the ADC clock runs from its west pad to the capture flops without a detour through the centre, and in the test modes the group clock reaches the test mux as one more branch of its tree.
 
+The tree builder clusters sinks by fanout, so sinks scattered over the core (the ADC pointer registers and the reset synchronizers among them) shared leaves whose registers lay up to 1.15 mm from the leaf buffer. After the build, every register more than 200 um from its leaf buffer gets a buffer of its own cluster (150 um across at most), and the balance passes (``flow/scripts/clock_balance.tcl``) then pad every early branch up to the latest leaf. On route-7 the step added 49 buffers, and the latest leaf came to 5.006 ns at slow with 481 balance buffers, against 5.307 ns and 394 on route-6. The better balance cut the hold buffers after the tree from 658 to 242.
+
 ======= ========= ======= ======== ========================= ======================
 Mode    test_mode scan_en ``clk``  Other clocks              Group offsets
 ======= ========= ======= ======== ========================= ======================

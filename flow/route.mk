@@ -46,12 +46,23 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 ECO_ANTENNA_MARGIN = 20
 
 # Timing is repaired on the routed database, which route_eco.tcl then routes
-# again and fills as 5_3_fillcell.odb.
+# again and fills as 5_3_fillcell.odb. route_touchup.tcl repairs once more on
+# the extraction of those wires, routes only the nets that it changes and
+# writes 5_4_touchup.odb, which becomes 5_route.odb. On route-7's database the
+# touch-up took func setup from -0.174 to -0.003 ns in the flow's own timing
+# (runs/route_7.rst).
+TOUCHUP_SETUP_MARGIN = 0.1
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/route.mk \
-  $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl scan_hold_list.tcl reserved_pads.tcl fastroute.tcl route_layers.tcl)
+  $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl route_touchup.tcl eco_common.tcl scan_hold_list.tcl \
+    reserved_pads.tcl fastroute.tcl route_layers.tcl)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_3_route_eco \
 	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN)
-	$(ORFS) do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_touchup.tcl) RUN_LOG_NAME_STEM=5_4_route_touchup \
+	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) TOUCHUP_SETUP_MARGIN=$(TOUCHUP_SETUP_MARGIN) \
+	  ECO_COMMON_TCL=$(abspath $(FLOW_DIR)/scripts/eco_common.tcl)
+	cp $(RESULTS)/5_4_touchup.odb $@
+	$(ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
@@ -73,19 +84,3 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(SEAL_RING) $(FLOW_DIR)/scripts/
 	$(KLAYOUT_PDK) klayout -n sg13g2 -zz -r $(FLOW_DIR)/scripts/fill.py \
 	  -rd input=$(RESULTS)/6_1_merged.gds -rd def_file=$(RESULTS)/6_final.def \
 	  -rd seal_ring=$(SEAL_RING) -rd output=$@ 2>&1 | tee $(BUILD_PATH)/logs/6_2_fill.log
-
-# TOUCH-UP TRIAL, NOT IN THE FLOW
-# route_touchup.tcl repairs once more on the repair stage's extraction of its
-# final wires and routes only the nets that it changes, into 5_4_touchup.odb,
-# which nothing else reads. Tried on route-6 (runs/touchup_6.rst): estimate
-# +0.084 ns, -0.788 ns once routed, against -0.412 ns before it.
-TOUCHUP_SETUP_MARGIN = 0.1
-
-.PHONY: touchup
-
-touchup: $(RESULTS)/5_4_touchup.odb
-
-$(RESULTS)/5_4_touchup.odb: $(RESULTS)/5_route.odb $(addprefix $(FLOW_DIR)/scripts/,route_touchup.tcl eco_common.tcl)
-	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_touchup.tcl) RUN_LOG_NAME_STEM=5_4_route_touchup \
-	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) TOUCHUP_SETUP_MARGIN=$(TOUCHUP_SETUP_MARGIN) \
-	  ECO_COMMON_TCL=$(abspath $(FLOW_DIR)/scripts/eco_common.tcl)

@@ -1,14 +1,12 @@
-# Touch-up on the routed and filled database of the repair stage.
-#
 # The repair stage (route_eco.tcl) repairs on the first detailed route's
-# extraction and then routes every net again, which moves the result: on
-# route-5 its estimate was +0.30 ns and the database after it read -0.41 ns,
-# worst from a flop whose output net had grown to 301 fF. This stage repairs
-# once more on the stage's own extraction of the final wires, removes the
-# wires of only the nets that it changed and routes them among the kept
-# wires, then fills, extracts and times every mode again. It writes
-# 5_4_touchup.odb, which the flow does not use: on route-6 it took func
-# setup from -0.412 to -0.788 ns (runs/touchup_6.rst).
+# extraction and then routes every net again, which moves the result. This
+# stage repairs once more on the extraction of the final wires, removes the
+# wires of only the nets that it changes and routes them among the kept
+# wires, then fills, extracts and times every mode again into
+# 5_4_touchup.odb. On route-6 it made setup worse (-0.412 to -0.788 ns), the
+# worst from a register whose row crossing its placement estimate left out.
+# With those registers sized at global route, it took route-7's database from
+# -0.174 to -0.003 ns (runs/route_7.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_COMMON_TCL)
 file delete $::env(RESULTS_DIR)/5_4_touchup.odb
