@@ -6,7 +6,7 @@ Hammerhead-IFR is the IF detector and error-correction chip of a two-port vector
 
 ## Targets and results
 
-The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/` (`runs/index.rst` lists them). The newest whole run is `route-7`: `make signoff` on a clean checkout of 581a938 with an empty build folder (8 threads, `runs/route_7.rst`), 3 hours 26 minutes from RTL to the last own check. It ended `SIGNOFF FAIL`: 24 items passed, `rtl` failed on 3,740 registers after the repair stage's scan input delay step (cause not found), `record` on the route-6 figures in `runs/signoff.csv` (since renewed), and `routing`, `slack`, `clocks` and `electrical` are open. Of the own checks, the func IR check failed because its gate-level workload run failed on the final netlist; the others passed. The touch-up stage, run on the same database (`touchup-7`), met setup in every mode in `signoff`'s timing (+0.028 ns) and is in the flow since this commit, but no whole run has used it yet.
+The design is not signed off. Figures come from the runs and commits named in each row, and the runs are recorded in `runs/` (`runs/index.rst` lists them). The newest whole run is `route-7`: `make signoff` on a clean checkout of 581a938 with an empty build folder (8 threads, `runs/route_7.rst`), 3 hours 26 minutes from RTL to the last own check. It ended `SIGNOFF FAIL`: 24 items passed, `rtl` failed on 3,740 registers after the repair stage's scan input delay step (cause not found), `record` on the route-6 figures in `runs/signoff.csv` (since renewed), and `routing`, `slack`, `clocks` and `electrical` are open. Of the own checks, the func IR check failed because its gate-level workload run failed on the final netlist; the others passed. The touch-up stage, run on the same database (`touchup-7`), met setup in every mode in `signoff`'s timing (+0.028 ns) and is in the flow since 903a26a, but no whole run has used it yet.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -46,7 +46,7 @@ Closed:
 - Self-checking top-level testbench of seven runs. Its figures come from monitors on the pins, and the chip's LOST and LATENCY registers must agree with them. The bench, coverage and mutant checks of `signoff` pass (`runs/mutants.rst`), also with the bond pads in the RTL (18baebc).
 - The flow from RTL to GDS with seal ring and fill, from make (`make gds`), and the hand-off (`make handoff HANDOFF_RUN=<run>`: GDS, netlists with and without supplies, abstract LEF, Liberty and SPEF per corner, SDC per mode, pinout, chain definitions and both IR reports, each read back once by a tool that uses it, with a manifest). Built and read back on route-1 (`runs/handoff_route1.rst`).
 - Floorplan by data flow: the correction engine is steered into a 627 um east strip, the measurement logic (capture, FIFOs, lanes, NCO, window and settling controller) into one region below the trace row, the group clock muxes and delay lines form one fixed cluster, and the centre gap is sized from its crossing count (`runs/closure_1.rst`, `runs/route_3.rst`, `runs/route_4.rst`, `make region-density`). Route-4 routes clean and its chains end at their pads, so shift setup is met.
-- The repair stage on the routed database is part of `make route`, followed since this commit by the touch-up stage (`flow/scripts/route_touchup.tcl`). On route-7 the repair stage met hold in every mode at both corners, the scan inputs of capture and shift included (worst +0.058 ns at fast), and the touch-up on its database met setup as well (`touchup-7`, +0.028 ns at slow).
+- The repair stage on the routed database is part of `make route`, followed since 903a26a by the touch-up stage (`flow/scripts/route_touchup.tcl`). On route-7 the repair stage met hold in every mode at both corners, the scan inputs of capture and shift included (worst +0.058 ns at fast), and the touch-up on its database met setup as well (`touchup-7`, +0.028 ns at slow).
 - `equiv` with the bond pads in the RTL pad wrappers passes on route-5, route-6 and route-7, and LVS on their GDS. `rtl` passed on route-5 and route-6 (see Open for route-7).
 - The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets, placed-design checks, scan shift simulation on the final netlist, four-state reset check, func IR and shift IR at 1.25 times peak, hold-buffer area, top layer of signal wires and the shift group offsets. All of them passed on route-6; on route-7 all but the func IR check passed.
 - DRC is closed: on route-6 the kit's decks give no marker. Before it, route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner was under 25% (M2Fil.h, 24.10% and 24.63% on route-4), because the keep-out takes no metal. Since 8d82ea8 the fill uses gap fill after the 4.4 um tiles near the keep-out and fills the widest I/O filler, and on route-4's layout the windows reach 27.45% and 31.43%; the kit's density deck then reports no violation and its fill-rule tables no marker. On route-6 the `drc` item ran on this fill and found nothing.
