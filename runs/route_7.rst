@@ -82,7 +82,9 @@ The row-crossing registers cured route-6's worst path: ``_195514_`` had +0.656 n
 Two results are new and not understood:
 
 * ``rtl`` fails on 3,740 registers, starting at FIFO synchronizer first stages. ``equiv`` (final netlist against the synthesized one) and ``gatesim`` (14 of 14) pass. ``signoff run --only rtl`` on saved databases of this run placed the change in the repair stage's scan input delay step: the database after the first detailed route passes, and so do copies stopped after ``repair_design``, after the setup repair and after the hold repair; a copy stopped after the 181 scan input delay cells fails with the same 3,740 registers. Each of those cells drives only a scan input (``SCD``) or the next delay cell (checked on all 181), so the step changes no functional path with ``scan_en`` low. Route-6's stage added such cells too and passed ``rtl``; why this set fails the check was not found.
-* The own func IR check failed before any drop figure, because its gate-level workload run on ``6_final.v`` failed: ``irq rose while no enabled event was expected, 0 of 82 exchanges done`` at 262.9 us. The same run passed on route-6's netlist, and signoff's ``gatesim`` passed on this one. The run was not repeated or traced.
+* The own func IR check failed before any drop figure, because its gate-level workload run on ``6_final.v`` failed: ``irq rose while no enabled event was expected, 0 of 82 exchanges done`` at 262.9 us. The same run passed on route-6's netlist, and signoff's ``gatesim`` passed on this one. The run was not repeated or traced. One candidate, not checked: the run takes its cells without delays, and the far-leaf buffers give some registers one more clock buffer than the registers that feed them, which a zero-delay simulation can turn into a race.
+
+``record`` failed because ``runs/signoff.csv`` held route-6's figures. It was renewed from route-7's build folder by ``signoff run --only slack,power,routing,constrained,exceptions,record --record`` and ``--only size,structure,placement,record --record``, each with its own output folder.
 
 Every other own check passed: floorplan and scan targets (52.36%), scan shift simulation (11,702,190 flop states), four-state, shift IR (VDD 0.88%, VSS 0.72% at 1.25 times the peak window, 93.87 mW, estimate), hold buffers 1.56%, top layer, and group offsets 3.80 and 3.64 ns at fast (8.55 and 8.43 ns at slow).
 

@@ -2,16 +2,16 @@ name,figure,value
 hammerhead,bench_lost_samples,0
 hammerhead,bench_settle_latency_cycles,3
 hammerhead,bench_write_latency_cycles,100
-hammerhead,cell_area_um2,1.28884e+06
+hammerhead,cell_area_um2,1.28511e+06
 hammerhead,core_area_um2,6.17249e+06
 hammerhead,die_area_um2,1.01506e+07
-hammerhead,excepted_endpoints,8699
+hammerhead,excepted_endpoints,8663
 hammerhead,exceptions,28
-hammerhead,hold_slack_ns,0.056813
+hammerhead,hold_slack_ns,0.05825
 hammerhead,max_delays_ns,48.416
 hammerhead,period_ns,9.708
-hammerhead,power_mw,50.9382
-hammerhead,setup_slack_ns,-0.419338
-hammerhead,synth_cells,106122
-hammerhead,timed_endpoints,48006
-hammerhead,wire_length_um,6.07481e+06
+hammerhead,power_mw,51.075
+hammerhead,setup_slack_ns,-0.138852
+hammerhead,synth_cells,106169
+hammerhead,timed_endpoints,48036
+hammerhead,wire_length_um,6.08838e+06
