@@ -49,7 +49,7 @@ Closed:
 - The repair stage on the routed database is part of `make route`, followed since 903a26a by the touch-up stage (`flow/scripts/route_touchup.tcl`). On route-7 the repair stage met hold in every mode at both corners, the scan inputs of capture and shift included (worst +0.058 ns at fast), and the touch-up on its database met setup as well (`touchup-7`, +0.028 ns at slow).
 - `equiv` with the bond pads in the RTL pad wrappers passes on route-5, route-6 and route-7, and LVS on their GDS. `rtl` passed on route-5 and route-6 (see Open for route-7).
 - The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets, placed-design checks, scan shift simulation on the final netlist, four-state reset check, func IR and shift IR at 1.25 times peak, hold-buffer area, top layer of signal wires and the shift group offsets. All of them passed on route-6; on route-7 all but the func IR check passed.
-- DRC is closed: on route-6 the kit's decks give no marker. Before it, route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner was under 25% (M2Fil.h, 24.10% and 24.63% on route-4), because the keep-out takes no metal. Since 8d82ea8 the fill uses gap fill after the 4.4 um tiles near the keep-out and fills the widest I/O filler, and on route-4's layout the windows reach 27.45% and 31.43%; the kit's density deck then reports no violation and its fill-rule tables no marker. On route-6 the `drc` item ran on this fill and found nothing.
+- DRC is closed: on route-6 and route-7 the kit's decks give no marker. Before it, route-1's 141 markers at the pad straps were fixed in 20d09d4, and the off-grid pad strap edges that route-3's main deck showed (680 TopVia2 and 50 TopMetal2 markers) in 6e12dc0. The Metal2 coverage of the two 800 um windows at the north-east corner was under 25% (M2Fil.h, 24.10% and 24.63% on route-4), because the keep-out takes no metal. Since 8d82ea8 the fill uses gap fill after the 4.4 um tiles near the keep-out and fills the widest I/O filler, and on route-4's layout the windows reach 27.45% and 31.43%; the kit's density deck then reports no violation and its fill-rule tables no marker. On route-6 the `drc` item ran on this fill and found nothing.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -71,7 +71,7 @@ Open (each stands in `signoff/pending` with its figure):
 
 Required tools, all on the PATH: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off, and `make top-layer` stands in for its `routing:top_layer` item, see Status), `yosys` with `read_slang`, `verilator`, `openroad`, `python3`, `iverilog`, `jq`, `make`, `klayout` (seal ring and fill) and ImageMagick `convert` (pictures), and the IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`. The flow runs OpenROAD-flow-scripts from `$FLOW_HOME`.
 
-The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests, the case check and the four-state reset check, and then `signoff run --only lock,design,bench,coverage,mutants` alongside the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME, `.ci/run` (8 flow threads, 6 sign-off cores) passed in 34 minutes at commit b040e4c.
+The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests, the case check and the four-state reset check, and then `signoff run --only lock,design,bench,coverage,mutants` alongside the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME, `.ci/run` passed in 15 minutes at commit f663da1 (later commits change only `runs/` and this file).
 
 | Command | What it does |
 |---|---|
