@@ -106,7 +106,7 @@ The route converged, and the stage stopped on its own check: ``design_is_routed`
     Touchup, capture, fast: setup WNS 3.544 ns, TNS 0.000 ns, hold WNS 0.080 ns, TNS 0.000 ns
     Touchup, shift, fast: setup WNS 2.914 ns, TNS 0.000 ns, hold WNS 0.080 ns, TNS 0.000 ns
 
-``signoff run`` on the touched-up database (``touchup-7``, 6 cores, its own output folder; the database is route-7's with the stage's 44 cells, so it is not a whole ``make signoff`` run)::
+``signoff run`` on the touched-up database (``touchup-7``, 6 cores, its own output folder; the database is route-7's with the stage's 44 cells and its GDS was made by ``make gds`` from it, so it is not a whole ``make signoff`` run)::
 
     FAIL  slack        fail pending/*: nothing fails under the pending row hammerhead:slack: remove the row
     figures: period_ns=9.708 setup_slack_ns=0.027519 hold_slack_ns=0.075272
@@ -116,7 +116,13 @@ The route converged, and the stage stopped on its own check: ``design_is_routed`
     PASS  gatesim      14 of 14 items passed
     PASS  ir           2 of 2 items passed
 
-Setup is met in every mode at slow (+0.028 ns in func and capture) and hold at fast (+0.075 ns), and the capacitance pin is gone; the six slew pins and the port skew are those of route-7, since the touch-up left their nets alone. TOUCHUP_REST
+Setup is met in every mode at slow (+0.028 ns in func and capture) and hold at fast (+0.075 ns), and the capacitance pin is gone; the six slew pins and the port skew are those of route-7, since the touch-up left their nets alone. The whole run on it ended::
+
+    PASS  drc          3 of 3 items passed, 4846 s
+    FAIL  rtl          5 of 6 items passed
+    SIGNOFF FAIL hammerhead (not signed off): 24 passed; failed: rtl, slack, record; open: routing, clocks, electrical
+
+``slack`` fails only because ``signoff/pending`` still holds its row, which route-7 needs. ``rtl`` fails as on route-7, since the touch-up starts from its database.
 
 ``flow/route.mk`` now runs the touch-up after the repair stage, and its database becomes ``5_route.odb``. No whole ``make signoff`` has run with it yet.
 
