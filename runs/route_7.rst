@@ -82,7 +82,7 @@ The row-crossing registers cured route-6's worst path: ``_195514_`` had +0.656 n
 Two results are new and not understood:
 
 * ``rtl`` fails on 3,740 registers, starting at FIFO synchronizer first stages. ``equiv`` (final netlist against the synthesized one) and ``gatesim`` (14 of 14) pass. ``signoff run --only rtl`` on saved databases of this run placed the change in the repair stage's scan input delay step: the database after the first detailed route passes, and so do copies stopped after ``repair_design``, after the setup repair and after the hold repair; a copy stopped after the 181 scan input delay cells fails with the same 3,740 registers. Each of those cells drives only a scan input (``SCD``) or the next delay cell (checked on all 181), so the step changes no functional path with ``scan_en`` low. Route-6's stage added such cells too and passed ``rtl``; why this set fails the check was not found.
-* The own func IR check failed before any drop figure, because its gate-level workload run on ``6_final.v`` failed: ``irq rose while no enabled event was expected, 0 of 82 exchanges done`` at 262.9 us. The same run passed on route-6's netlist, and signoff's ``gatesim`` passed on this one. The check's workload run (``scripts/func_ir.sh`` with the netlist given) fails in the same way, at the same time, on netlists written from the first detailed route and from the repair stage copies after its hold repair and after its scan input delay step. The first detailed route passes ``rtl``, so its function equals the RTL, and the failure is one of the simulation: the run takes its cells without delays, and the likely cause, not yet shown, is the far-leaf buffers, which give some registers one more clock buffer than the registers that feed them and so a race in zero-delay simulation.
+* The own func IR check failed before any drop figure, because its gate-level workload run on ``6_final.v`` failed: ``irq rose while no enabled event was expected, 0 of 82 exchanges done`` at 262.9 us. The same run passed on route-6's netlist, and signoff's ``gatesim`` passed on this one. The check's workload run (``scripts/func_ir.sh`` with the netlist given) fails in the same way, at the same time, on netlists written from the first detailed route and from the repair stage copies after its hold repair and after its scan input delay step. The first detailed route passes ``rtl``, so its function equals the RTL, and the failure is one of the simulation: the run takes its cells without delays, and it comes with the tree: the same run passes on the database after route-6's tree step and fails on the one after 581a938's, whose only change there is the far-leaf buffers (both from the copies at global route, and both pass ``rtl``). A far-leaf buffer gives a register one more clock buffer than the registers that feed it, which in a simulation without cell delays can let new data through in the same clock edge. Which register does so was not traced.
 
 ``record`` failed because ``runs/signoff.csv`` held route-6's figures. It was renewed from route-7's build folder by ``signoff run --only slack,power,routing,constrained,exceptions,record --record`` and ``--only size,structure,placement,record --record``, each with its own output folder.
 

@@ -56,7 +56,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Setup is not closed in a whole run (`slack`). On route-7 func setup at slow misses by 0.139 ns on one endpoint, a path of about 35 cells with wire buffers. Route-6's worst path, a lane register below the trace row whose net had to go round the row, is cured by sizing every register that drives a row crossing at global route. The touch-up stage, run on route-7's repaired database, repairs once more on the extraction of the final wires and reroutes only the 90 nets it changes; `signoff` then reads +0.028 ns setup and +0.075 ns hold (`touchup-7`, `runs/route_7.rst`). On route-6 the same stage had made setup worse (-0.788 ns, `runs/touchup_6.rst`), because the registers at the row crossings were then still small.
 - Slew (`electrical`): six pins at slow, all on one two-pin net from `_135456_` (`sg13g2_o21ai_1`, the only size of that cell) that carries 204 fF of wire once routed (worst 3.053 ns against 2.507 ns). Neither repair stage sees it, since both estimate a net they change from placement. The one capacitance pin of route-7 (303 fF) is gone after the touch-up.
 - `rtl` fails on route-7: 3,740 of 7,907 registers' next states differ from the RTL. `signoff run --only rtl` on databases saved inside the repair stage passes up to and including its hold repair and fails after its scan input delay step, whose 181 delay cells drive only scan inputs. `equiv` and `gatesim` pass on the same netlist. The cause is not found.
-- The own func IR check fails on route-7 before any figure: its zero-delay gate-level workload run stops with `irq rose while no enabled event was expected` at 262.9 us. It fails the same way on route-7's first detailed route, which passes `rtl`, so the failure is one of the simulation, not of the function; the likely cause, not yet shown, is a race that the far-leaf clock buffers create when cells have no delay. It passed on route-6's netlist.
+- The own func IR check fails on route-7 before any figure: its zero-delay gate-level workload run stops with `irq rose while no enabled event was expected` at 262.9 us. It fails the same way on route-7's first detailed route, which passes `rtl`, so the failure is one of the simulation, not of the function; it appears with the far-leaf clock buffers of 581a938 (the run passes after route-6's tree step and fails after this one's), which give some registers one more clock buffer than their drivers, a race when cells have no delay. The register was not traced.
 - The clock tree reaches its latest leaf at 5.006 ns, against the 3.0 ns aim, because the balance pads the group roots for the test mux branches. Since 581a938 every register more than 200 um from its leaf buffer gets a buffer of its own, which cured `clk_group0`'s port skew in shift (route-6: 0.627 ns). On route-7 `clk_group2` misses instead, by 41 ps at the SPI output register `_202719_` (0.641 ns against 0.6 ns, `clocks`); not yet traced.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the best verdict the design can reach is SIGNOFF OPEN.
 - The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The 200 um centre gap carries them, but the RTL has no register there.
