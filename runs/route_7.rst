@@ -126,6 +126,27 @@ Setup is met in every mode at slow (+0.028 ns in func and capture) and hold at f
 
 ``flow/route.mk`` now runs the touch-up after the repair stage, and its database becomes ``5_route.odb``. No whole ``make signoff`` has run with it yet.
 
+Checks on saved databases
+-------------------------
+
+``signoff run --only rtl`` (own output folder each) and the func IR check's workload run (``scripts/func_ir.sh`` given a netlist written from the database) on databases of this work:
+
+============================================== ==================================== ===========================
+Database                                       ``rtl``                              func IR workload run
+============================================== ==================================== ===========================
+route-6's tree step (copy at global route)     pass (global route database)         BENCH PASS
+581a938's tree step (grt-7b)                   pass                                 BENCH FAIL, irq at 262.9 us
+581a938's global route (grt-7b)                pass                                 not run
+route-7, first detailed route                  pass                                 BENCH FAIL, irq at 262.9 us
+repair stage stopped after ``repair_design``   pass                                 not run
+repair stage stopped after the setup repair    pass                                 not run
+repair stage stopped after the hold repair     pass                                 BENCH FAIL, irq at 262.9 us
+repair stage stopped after the scan delays     fail, 3,740 registers                BENCH FAIL, irq at 262.9 us
+route-7 final                                  fail, 3,740 registers                BENCH FAIL, irq at 262.9 us
+============================================== ==================================== ===========================
+
+The stopped copies ran the stage's own commands up to that point and wrote the database (4 threads, on copies of route-7's build folder).
+
 What was not run
 ----------------
 
