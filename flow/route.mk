@@ -52,6 +52,7 @@ ECO_ANTENNA_MARGIN = 20
 # touch-up took func setup from -0.174 to -0.003 ns in the flow's own timing
 # (runs/route_7.rst).
 TOUCHUP_SETUP_MARGIN = 0.1
+TOUCHUP_LONG_NET_BUFFER = sg13g2_buf_4
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/route.mk \
   $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl route_touchup.tcl eco_common.tcl scan_hold_list.tcl \
@@ -60,6 +61,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk $(F
 	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_touchup.tcl) RUN_LOG_NAME_STEM=5_4_route_touchup \
 	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) TOUCHUP_SETUP_MARGIN=$(TOUCHUP_SETUP_MARGIN) \
+	  TOUCHUP_LONG_NET_BUFFER=$(TOUCHUP_LONG_NET_BUFFER) \
 	  ECO_COMMON_TCL=$(abspath $(FLOW_DIR)/scripts/eco_common.tcl)
 	cp $(RESULTS)/5_4_touchup.odb $@
 	$(ORFS) do-5_route.sdc

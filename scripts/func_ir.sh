@@ -79,6 +79,13 @@ print(design["clocks"][0]["period_ns"], " ".join(design["bench"]["files"]))' "$r
     read_liberty -ignore_miss_func ${cell_libs[1]}; delete sg13g2_dlygate4sd3_1; \
     write_verilog -noattr $work/cells.v" > /dev/null \
     || fail "no cell models, see $work/cells.log"
+
+  # Register outputs change 0.1 ns after the clock edge. With no delay at
+  # all, a register behind a longer chain of clock buffers can take the new
+  # value of the register that feeds it on the same edge.
+  sed -i -E 's/^( *)assign (Q|Q_N) = (IQ|IQN);/\1assign #0.1 \2 = \3;/' "$work/cells.v"
+  [ "$(grep -c 'assign #0.1 Q = IQ;' "$work/cells.v")" -gt 0 ] \
+    || fail "no register output found in the cell models to delay"
   awk -f "$root/tests/ir/cell_ports.awk" "$work/cells.v" > "$work/cells_traced.v" \
     || fail "the cell models could not be marked for tracing"
 

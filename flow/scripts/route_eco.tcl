@@ -194,7 +194,9 @@ repair_timing_helper -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # Each listed scan input gets delay cells in front of it, enough for the
 # margin at the fast corner's least delay of the cell. A pin whose setup
 # slack in the test mode could not take the cells at the slow corner's delay
-# is reported and left alone.
+# is reported and left alone. The new nets keep the tool's own names: a
+# named net behind a delay cell was taken by the rtl check as the name of
+# the register that drives it, which then found no partner (route-7).
 set scan_delays 0
 foreach pin [lsort [dict keys $scan_hold]] {
   lassign [dict get $scan_hold $pin] hold setup
@@ -206,7 +208,7 @@ foreach pin [lsort [dict keys $scan_hold]] {
   }
   for { set i 0 } { $i < $count } { incr i } {
     insert_buffer -buffer_cell $::env(ECO_SCAN_DELAY_CELL) -load_pins [sta::find_pin $pin] \
-      -buffer_name hold_scan_$scan_delays -net_name hold_scan_net_$scan_delays
+      -buffer_name hold_scan_$scan_delays
     incr scan_delays
   }
 }

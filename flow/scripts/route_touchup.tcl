@@ -6,7 +6,9 @@
 # 5_4_touchup.odb. On route-6 it made setup worse (-0.412 to -0.788 ns), the
 # worst from a register whose row crossing its placement estimate left out.
 # With those registers sized at global route, it took route-7's database from
-# -0.174 to -0.003 ns (runs/route_7.rst).
+# -0.174 to -0.003 ns (runs/route_7.rst). Ahead of the repair it buffers
+# the routed nets over the slew or capacitance limit and moves the SPI
+# tree's inverters up their branch.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_COMMON_TCL)
 file delete $::env(RESULTS_DIR)/5_4_touchup.odb
@@ -35,6 +37,109 @@ set cells_before [eco_cell_snapshot $block]
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# LONG ROUTED NETS
+# A net that detours once routed can break the slew or capacitance limit
+# while its placement estimate does not, so the repair below cannot see it
+# (route-7: an o21ai_1 with 204 fF of wire, 3.05 ns at slow). Each such net
+# of the extraction gets a buffer halfway from its driver to its loads. Pad
+# pins face the board and are left out.
+sta::with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
+set long_nets [dict create]
+foreach line [split $violations \n] {
+  if { ![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name] } {
+    continue
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set split [string last / $pin_name]
+  if { $split < 0 } {
+    continue
+  }
+  set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+  if { $inst eq "NULL" } {
+    utl::error FLW 954 "Pin $pin_name of the slew and capacitance report is not in the database."
+  }
+  set master [$inst getMaster]
+  if { [$master isPad] || [$master isBlock] } {
+    continue
+  }
+  set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
+  if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+    dict set long_nets [$net getName] $net
+  }
+}
+set long_buffers 0
+dict for { name net } $long_nets {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set x [ord::dbu_to_microns [expr { ($driver_x + $sum_x / [llength $loads]) / 2 }]]
+  set y [ord::dbu_to_microns [expr { ($driver_y + $sum_y / [llength $loads]) / 2 }]]
+  insert_buffer -buffer_cell $::env(TOUCHUP_LONG_NET_BUFFER) -load_pins $loads -location [list $x $y] \
+    -buffer_name touchup_long
+  incr long_buffers
+}
+puts "Touch-up long routed nets: [dict size $long_nets] over the slew or capacitance limit, $long_buffers buffered"
+
+# NEGATIVE-EDGE SPI REGISTER
+# The SPI output register takes the falling edge through an inverter at a
+# leaf of the SPI register tree. In shift, where that tree hangs below group
+# 2's clock, it came out 0.64 ns after the mean of the group's port
+# registers (route-7, limit 0.6 ns). Each inverter below the SPI clock mux
+# is fed instead from the output of the first buffer of its branch, which
+# skips the tree's lower levels.
+set spi_mux [$block findInst u_clock_reset.u_spi_clock_mux.u_cell]
+set branches {}
+foreach iterm [[[$spi_mux findITerm X] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    set top [[$inst findITerm X] getNet]
+    lappend branches [list $top $top]
+  }
+}
+if { [llength $branches] == 0 } {
+  utl::error FLW 955 "The SPI clock mux drives no buffer."
+}
+set rewired_nets [dict create]
+while { [llength $branches] > 0 } {
+  set branches [lassign $branches branch]
+  lassign $branch top tree_net
+  foreach iterm [$tree_net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_buf_* $master] } {
+      lappend branches [list $top [[$inst findITerm X] getNet]]
+    } elseif { [string match sg13g2_inv_* $master] && $tree_net ne $top } {
+      dict set rewired_nets [$tree_net getName] $tree_net
+      dict set rewired_nets [$top getName] $top
+      $iterm disconnect
+      $iterm connect $top
+      puts "Touch-up: inverter [$inst getName] moved from [$tree_net getName] to [$top getName]"
+    }
+  }
+}
+puts "Touch-up SPI tree: [dict size $rewired_nets] clock nets rewired"
+
 est::set_parasitics_src placement
 rename design_is_routed design_is_routed_checked
 proc design_is_routed { args } {
@@ -69,6 +174,7 @@ foreach inst $changed_insts {
     }
   }
 }
+set changed_nets [dict merge $changed_nets $rewired_nets]
 set unguided {}
 dict for { name net } $changed_nets {
   if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
