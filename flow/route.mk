@@ -46,10 +46,11 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 ECO_ANTENNA_MARGIN = 20
 
 # Timing is repaired on the routed database, which route_eco.tcl then routes
-# again and fills as 5_3_fillcell.odb. route_touchup.tcl repairs once more on
+# again and fills as 5_3_fillcell.odb. route_touchup.tcl repairs twice more on
 # the extraction of those wires, routes only the nets that it changes and
 # writes 5_4_touchup.odb, which becomes 5_route.odb. On route-7's database the
-# touch-up took func setup from -0.174 to -0.003 ns in the flow's own timing
+# two rounds took func setup from -0.174 to -0.018 ns in the flow's own
+# timing, cleared the slew pins and the SPI register's port skew
 # (runs/route_7.rst).
 TOUCHUP_SETUP_MARGIN = 0.1
 TOUCHUP_LONG_NET_BUFFER = sg13g2_buf_4
