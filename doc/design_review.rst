@@ -158,15 +158,15 @@ These faults were found while the RTL and the testbench were written. Each chang
    * - I6
      - Metal5 is the only signal layer over the SRAMs and it runs east-west, so every north-south route between the south region, the channels and the east strip must pass the 100 um centre gap or a side strip. Routes there came out longer than placement and global routing estimated, and a minimum gate drove 0.5 pF.
      - medium
-     - Wires are cut at 400 um at placement. Not yet closed: setup still misses by 2.8 ns on such crossings in ``route-1``.
-     - ``signoff`` slack and electrical on the routed design (``runs/route_1.rst``).
+     - Wires are cut at 400 um at placement, every register that drives a row crossing takes twice the drive at global route, and the touch-up buffers routed nets over the slew or capacitance limit. Setup, slew and capacitance are met on ``route-8``.
+     - ``signoff`` slack and electrical on the routed design (``runs/route_1.rst``, ``runs/route_7.rst``, ``runs/route_8.rst``).
    * - I7
      - Without a region, global placement spread the correction engine over the whole core, so its operand registers drove multiplier rows up to 1.6 mm away across the SRAM rows. Of the 676 endpoints of route-1 that missed setup, 647 start and end inside the engine, while the east strip held 16% cells.
      - high
-     - A region steers the engine's cells into the east strip during global placement, and the centre gap is 200 um wide for the term write bus that still crosses rows 2 and 3. Not yet closed: route-2 reads -0.75 ns at global route and its detailed route converges slowly in the dense strip.
-     - Placement and global-route timing of the closure trials, region densities (``runs/closure_1.rst``, ``runs/route_2.rst``).
+     - A region steers the engine's cells into the east strip during global placement, and the centre gap is 200 um wide for the term write bus that still crosses rows 2 and 3. Setup is met on ``route-8`` (+0.015 ns at slow).
+     - Placement and global-route timing of the closure trials, region densities (``runs/closure_1.rst``, ``runs/route_2.rst``, ``runs/route_8.rst``).
    * - I8
      - The tree step hung each SRAM's clock pin on a net of its own shift group, up to 1,381 um away, while its capture row belongs to another group clocked earlier, so the read path lost about 1.7 ns once the clock wire was routed round the macro rows.
      - medium
      - The SRAM clock net is chosen against the capture row's own clock, from every group's tree, with drivers outside the pin's channel counted at five times their vertical distance.
-     - Clock tree trials 4 and 5 (``runs/closure_1.rst``); not yet through a routed run.
+     - Clock tree trials 4 and 5 (``runs/closure_1.rst``), and setup of every path, the SRAM reads included, met on ``route-8`` (``runs/route_8.rst``).

@@ -60,7 +60,7 @@ The three clocks are mutually asynchronous. Every crossing goes through a FIFO w
 
 The three group muxes and both delay lines form one cluster, placed and fixed before global placement (``flow/scripts/place_regions.tcl``). It sits in channel 2 on the centre gap, the point nearest the core centre that the ``clk`` pad reaches through the gap between the trace macros without crossing a macro. The mux row is flanked by the two lines, each ending beside the mux it feeds, and the second line runs back along its row so that it starts where the first ends. The tree builder sees the clock pad net end at the cluster and builds each group's tree below its mux. The ADC and SPI test muxes are not in the cluster. After global placement each goes to the middle of its own registers (``flow/scripts/post_global_place.tcl``), so that in ``func`` the ADC clock runs from its west pad to the capture flops without a detour through the centre, and in the test modes the group clock reaches the test mux as one more branch of its tree.
 
-The tree builder clusters sinks by fanout, so sinks scattered over the core (the ADC pointer registers and the reset synchronizers among them) shared leaves whose registers lay up to 1.15 mm from the leaf buffer. After the build, every register more than 200 um from its leaf buffer gets a buffer of its own cluster (150 um across at most), and the balance passes (``flow/scripts/clock_balance.tcl``) then pad every early branch up to the latest leaf. On route-7 the step added 49 buffers, and the latest leaf came to 5.006 ns at slow with 481 balance buffers, against 5.307 ns and 394 on route-6. The better balance cut the hold buffers after the tree from 658 to 242.
+The tree builder clusters sinks by fanout, so sinks scattered over the core (the ADC pointer registers and the reset synchronizers among them) shared leaves whose registers lay up to 1.15 mm from the leaf buffer. After the build, every register more than 200 um from its leaf buffer gets a buffer of its own cluster (150 um across at most), and the balance passes (``flow/scripts/clock_balance.tcl``) then pad every early branch up to the latest leaf. On route-7 and route-8 the step added 49 buffers, and the latest leaf came to 5.006 ns at slow with 481 balance buffers, against 5.307 ns and 394 on route-6. The better balance cut the hold buffers after the tree from 658 to 242. The SPI output register takes the falling edge through an inverter, which the tree builder hangs on a leaf. In shift, where the SPI tree hangs below group 2's clock, that register came out 0.641 ns after the mean of the group's port registers (route-7, against 0.6 ns). The touch-up after routing feeds the inverter from the first buffer below the SPI clock mux instead, two buffer levels earlier, and route-8 reads 0.427 ns.
 
 ======= ========= ======= ======== ========================= ======================
 Mode    test_mode scan_en ``clk``  Other clocks              Group offsets
@@ -296,7 +296,7 @@ followpins              J x 7.56 um x 0.307 ohm/um x (37.8 um)^2 / 2            
 total                                                                              7.3 mV
 ======================= ========================================================== =======
 
-I is 43.8 mA, 35 um is half the pad's core-side pin, and J is the south region's current density scaled to 65% cell density (28.4 mA/mm2). The total is 0.61% of 1.2 V against 2%, or 0.49% at the workload's own power against 1.6% (estimate), so the grid carries about three times the estimated power. Run route-1 measured 0.47% (VDD) and 0.45% (VSS) at the workload's 53.7 mW with signoff's typical models.
+I is 43.8 mA, 35 um is half the pad's core-side pin, and J is the south region's current density scaled to 65% cell density (28.4 mA/mm2). The total is 0.61% of 1.2 V against 2%, or 0.49% at the workload's own power against 1.6% (estimate), so the grid carries about three times the estimated power. Run route-8 measured 0.44% (VDD) and 0.39% (VSS) at the workload's 50.9 mW with signoff's typical models, and the project's own check 0.97% and 0.75% at 1.25 times the workload's peak window of 60.47 mW, so the peak power came out 1.4 times the 42 mW estimate and the drop still within half the limit.
 
 * TopMetal1 is kept narrow because its via stacks block Metal2 to Metal5 under every strap. TopMetal2 has the same width, since the drop leaves room.
 * The Metal5 straps take about 7% of the Metal5 tracks over the macros. Even a macro accessed on every cycle (118 pJ, 10 mA) would drop under 0.5 mV in them.
@@ -407,11 +407,11 @@ The figures below rest on the planned cell area or on assumed loads and trees, a
 Estimate                              Replaced by
 ===================================== =====================================================================
 cell area, core and die side          done: 0.953 mm2, core 2,486 um, die 3,186 um (frozen RTL)
-region cell areas and densities       the first placement's density by region
-7,000 flops, chain lengths            the synthesized netlist and scan insertion
-peak power 42 mW, IR bound            done: func drop 0.47% at the workload, shift 1.13% at 1.25 x peak (route-1)
-delay line offsets, strobe table      done for the offsets: 5.2 and 3.9 ns at fast, 11.5 and 9.2 ns at slow (route-1)
-ADC and SPI slacks                    ``func`` STA with the built trees and port loads
-multiplier stage delays               ``func`` STA of the synthesized engine
-write latency split                   FIGURE ``write_latency_cycles`` of the workload run
+region cell areas and densities       done: density by region from route-3 on, the same on route-8 (table above)
+7,000 flops, chain lengths            done: 7,641 scan flops, chains of 1,273 or 1,274 (route-8)
+peak power 42 mW, IR bound            done: func 0.97% and 0.75% at 1.25 x the 60.47 mW peak window, shift 0.88% and 0.72% at 93.90 mW (route-8, estimates)
+delay line offsets, strobe table      done for the offsets: 3.80 and 3.64 ns at fast, 8.55 and 8.43 ns at slow (route-8)
+ADC and SPI slacks                    done: ``func`` STA of route-8 meets every port budget (``signoff`` slack)
+multiplier stage delays               done: ``func`` setup met on route-8 (+0.015 ns)
+write latency split                   done: FIGURE ``write_latency_cycles`` 100 (route-8 bench)
 ===================================== =====================================================================
