@@ -3,7 +3,7 @@ Hammerhead-IFR integration notes
 
 Hammerhead-IFR is one flat die in IHP SG13G2. A ring of 71 pads surrounds a core with the IF detector, the correction engine and nine SRAM macros, clocked at 103 MHz. Each signal and supply reaches a 70 um bond pad on TopMetal2, so the die is bonded as it stands. The only work left to chip assembly inside the die is the analog group's process monitor and clamp, which go into a reserved corner of the core with four reserved pads beside it.
 
-The design is not signed off. Layout and timing figures below come from run ``route-1`` (RTL 9b69669, flow 4b1869c), the only routed database so far, and its record is ``runs/route_1.rst``. Flow changes committed after that run have not been through a routed run, and we say where they move a figure.
+Layout and timing figures below come from run ``route-8``, the ``make signoff`` run of release 1.0 (commit ba96ff8, record ``runs/route_8.rst``), unless a row names another run. The outline and the pad ring have not changed since route-1. The design is not signed off, because ``signoff`` keeps one item open that it cannot judge on a padded chip (see Open items).
 
 Outline
 -------
@@ -13,15 +13,15 @@ Coordinates are in um from the lower left corner of the die, which is also the o
 ========================= ======================================================== ===========================
 Item                      Value                                                    Source
 ========================= ======================================================== ===========================
-die                       3,186 x 3,186 um (10.151 mm2)                            route-1
+die                       3,186 x 3,186 um (10.151 mm2)                            route-8
 seal ring                 the kit's seal ring in the outer 70 um of the die        added by ``make gds``
 bond pads                 ``bondpad_70x70``, 70 x 70 um on TopMetal2, 73 to 143 um  route-4
                           from the die edge
 pad cells                 180 um deep, outer edge 140 um from the die edge         ``flow/config.mk``
 ring gap                  30 um between pad cells and core                         ``flow/config.mk``
-core                      (350.40, 351.54) to (2,835.84, 2,835.00)                 route-1
-core size                 2,485.44 x 2,483.46 um                                   route-1
-keep-out                  (2,338.56, 2,336.04) to (2,835.84, 2,835.00)             route-1
+core                      (350.40, 351.54) to (2,835.84, 2,835.00)                 route-8
+core size                 2,485.44 x 2,483.46 um                                   route-8
+keep-out                  (2,338.56, 2,336.04) to (2,835.84, 2,835.00)             route-8
 ========================= ======================================================== ===========================
 
 The core is asked for at 350 um from each die edge (70 um seal ring band, 70 um bond pad, 180 um pad and 30 um ring gap) with a side of 2,486 um. The flow snaps it to the site width (0.48 um) and the row height (3.78 um), which gives the figures above. The seal ring is not in the database, the DEF or the abstract. It is drawn into the GDS together with the fill.
@@ -41,16 +41,16 @@ all        71    47      6 / 6     4 / 4         4
 
 Pads are numbered from south to north on the west and east sides and from west to east on the south and north sides. Bond pad centres lie 108 um from the die edge on their side, and positions and pitches are between bond pad centres in um. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut4mA``, all 3.3 V pads. The full table, with the net, cell, instance and bond pad centre of each pad, is ``doc/pinout.rst``, and the hand-off carries the same data as ``hammerhead_pinout.csv``.
 
-``doc/pinout.rst`` was written from route-4's final database (``make pinout-doc``). Each bond pad overlaps the pin strip of its pad cell by 3 um.
+``doc/pinout.rst`` is written by ``make pinout-doc`` and came out the same from route-4's and route-8's final databases. Each bond pad overlaps the pin strip of its pad cell by 3 um.
 
 Keep-out and reserved pads
 --------------------------
 
-The analog group's process monitor and clamp go into a square at the north-east corner of the core, a fifth of the core width on a side. After snapping it is 497.28 um wide and 498.96 um high (route-1). The flow holds it as a hard placement blockage and as a routing obstruction on Metal1 to Metal5, so it contains no cells, taps, fillers or signal wires. The east macros of the SRAM rows end at its west edge, and the east strip logic lies below it.
+The analog group's process monitor and clamp go into a square at the north-east corner of the core, a fifth of the core width on a side. After snapping it is 497.28 um wide and 498.96 um high. The flow holds it as a hard placement blockage and as a routing obstruction on Metal1 to Metal5, so it contains no cells, taps, fillers or signal wires. The east macros of the SRAM rows end at its west edge, and the east strip logic lies below it.
 
 The keep-out is not empty in the GDS:
 
-* The core grid's TopMetal1 and TopMetal2 straps (see Core grid) cross it, with TopVia2 where they meet and VDD and VSS half a pitch apart. In route-1 seven VDD and six VSS straps cross it on each layer. The monitor and clamp can take VDD and VSS from these straps through TopVia1 from Metal5.
+* The core grid's TopMetal1 and TopMetal2 straps (see Core grid) cross it, with TopVia2 where they meet and VDD and VSS half a pitch apart. In route-8 seven VDD and six VSS straps cross it on each layer. The monitor and clamp can take VDD and VSS from these straps through TopVia1 from Metal5.
 * Activ and GatPoly fill cover it, because without them the density windows around it fall below 25% Activ. The analog layout must replace that fill where it is placed.
 * Metal fill is kept out on all metal layers, so the metal density there must come from the analog layout or from fill at assembly.
 
@@ -96,15 +96,17 @@ The specification allows a static drop of 2% of 1.2 V (24 mV) per rail at 1.25 t
 ===== ========================================== ============= ============= ================ ============================
 Mode  Condition                                  VDD           VSS           Power            Run and command
 ===== ========================================== ============= ============= ================ ============================
-func  workload (full sweep, shortest dwell)      0.47%         0.45%         53.7 mW          route-1, ``signoff`` power
-      against 1.6%                               (5.59 mV)     (5.40 mV)                      and ir
-shift peak window, scaled to 1.25 times peak,    1.13%         0.90%         95.2 mW in the   route-1, ``make shift-ir``
-      against 2%                                                             peak window
+func  workload (full sweep, shortest dwell)      0.44%         0.39%         51.08 mW         route-8, ``signoff`` power
+      against 1.6%                               (5.23 mV)     (4.69 mV)                      and ir
+func  peak window, scaled to 1.25 times peak,    0.97%         0.75%         60.47 mW in the  route-8, ``make func-ir``
+      against 2%                                 (11.68 mV)    (9.06 mV)     peak window
+shift peak window, scaled to 1.25 times peak,    0.88%         0.72%         93.90 mW in the  route-8, ``make shift-ir``
+      against 2%                                 (10.53 mV)    (8.68 mV)     peak window
 ===== ========================================== ============= ============= ================ ============================
 
-Both figures rest on the typical Liberty only and are estimates. At 1.2 V the powers above correspond to about 45 mA in func and 79 mA in the peak shift window (estimates), so the tester supply sees the larger current.
+Every figure rests on the typical Liberty only and is an estimate. At 1.2 V the peak windows correspond to about 50 mA in func and 78 mA in shift (estimates), so the tester supply sees the larger current.
 
-The hand-off carries two IR reports, ``func_ir_report.txt`` and ``shift_ir_report.txt``, copied from the files named by ``FUNC_IR_REPORT`` and ``SHIFT_IR_REPORT`` (by default ``func_ir/`` and ``shift_ir/`` in the build folder). The shift report is written by ``make shift-ir`` on the final database. The hand-off built from route-1 held stand-in text in place of both reports, so no hand-off has yet carried a measured IR report, and the figures above are those the checks printed on route-1.
+The hand-off carries two IR reports, ``func_ir_report.txt`` and ``shift_ir_report.txt``, copied from the files named by ``FUNC_IR_REPORT`` and ``SHIFT_IR_REPORT`` (by default ``func_ir/`` and ``shift_ir/`` in the build folder). ``make func-ir`` and ``make shift-ir`` write them on the final database, and the hand-off of route-8 carries both.
 
 Clocks and resets
 -----------------
@@ -120,7 +122,7 @@ Clock        Pad        Frequency Period   Source
 
 The three functional clocks are mutually asynchronous and need no phase relation. Each crossing is synchronized on the die. ``adc_clk`` must stay below half of ``clk``, because the core takes at most one sample set every two ``clk`` cycles and sets are lost above that. ``spi_sclk`` may run slower than 25 MHz.
 
-In the hand-off timing views (route-1 hand-off build) the largest insertion delay of ``clk`` is 7.05 ns at slow, 4.69 ns at typical and 3.23 ns at fast.
+In the hand-off timing views of route-8 the largest insertion delay of ``clk`` (rising edge, ``max_clock_tree_path``) is 4.78 ns at slow, 3.02 ns at typical and 2.00 ns at fast.
 
 ``rst_n`` (east 1) is active low. It is asserted asynchronously and released synchronously in each domain, through ``u_core_reset_sync`` for the core and ``u_adc_reset_sync`` for the ADC domain. The SPI frame logic is held in reset while ``spi_cs_n`` is high and released by its fall. ``rst_n`` resets all registers and domains, and the memories keep their contents. In test mode both synchronizers are bypassed, so the tester drives the flop resets directly from ``rst_n``.
 
@@ -184,11 +186,11 @@ shift   1             1           20 ns    0, one line, two lines
 capture 1             0           9.708 ns none
 ======= ============= =========== ======== ===========================
 
-Both test pins are static levels for the whole of a mode. Every flop is a scan flop, and in shift the flops form three groups whose clocks leave the root 0, one and two delay lines apart, which spreads the shift current in time. Each line must give at least 3 ns at fast. Route-1 measured the steps at 5.22 and 3.89 ns at fast and 11.54 and 9.16 ns at slow (``make group-offsets``).
+Both test pins are static levels for the whole of a mode. Every flop is a scan flop, and in shift the flops form three groups whose clocks leave the root 0, one and two delay lines apart, which spreads the shift current in time. Each line must give at least 3 ns at fast. Route-8 measured the steps at 3.80 and 3.64 ns at fast and 8.55 and 8.43 ns at slow (``make group-offsets``).
 
 The tester must follow these rules:
 
-* ``clk`` is held low for at least 25 ns before ``scan_en`` changes. The group muxes follow ``scan_en``, and they must switch while both of their inputs are low, or a clock pulse is cut. In route-1 group 2's falling edge leaves its mux about 22 ns after ``clk`` falls at the pin, at slow, which keeps about 3 ns of that margin.
+* ``clk`` is held low for at least 25 ns before ``scan_en`` changes. The group muxes follow ``scan_en``, and they must switch while both of their inputs are low, or a clock pulse is cut. In route-1 group 2's falling edge left its mux about 22 ns after ``clk`` fell at the pin, at slow. Route-8's delay lines are shorter (8.55 and 8.43 ns at slow, against 11.54 and 9.16), so its margin is larger, but it was not measured again.
 * The functional inputs (``spi_mosi``, ``spi_cs_n``, ``sweep_lock``, ``rst_n`` and the ADC pins that are not scan inputs) are held still in shift and capture, with ``rst_n`` high.
 * The SRAMs take ``test_mode`` into their enable and are idle in both test modes, so scan does not test them.
 
@@ -203,9 +205,9 @@ Chain Group Clock          Scan input    Scan output
 5     2     ``clk_group2`` ``adc_d2[1]`` ``scan_out[5]``
 ===== ===== ============== ============= ===============
 
-The scan outputs are the north pads 5 to 10. Route-1 has 7,641 scan flops, 2,547 in each group and 1,273 or 1,274 in each chain. No chain leaves its group, and the negative-edge flops (ADC capture and SPI output) head their chains.
+The scan outputs are the north pads 5 to 10. Route-8 has 7,641 scan flops, 2,547 in each group and 1,273 or 1,274 in each chain. No chain leaves its group, and the negative-edge flops (ADC capture and SPI output) head their chains.
 
-The chain definitions are written by the scan stitching at placement (``flow/scripts/scan_stitch.tcl``) and handed off as ``hammerhead_scan_chains.txt``. Each chain starts with a line naming its scan input, its scan output, its group and its clock (``chain adc_d0[0] scan_out[0] # group 0 clock clk_group0``), followed by its flops in order from input to output. The chain order is set anew by each placement, so the file is only valid with the netlist of the same run. The file of route-1 was written before the group and clock were added to the chain line.
+The chain definitions are written by the scan stitching at placement (``flow/scripts/scan_stitch.tcl``) and handed off as ``hammerhead_scan_chains.txt``. Each chain starts with a line naming its scan input, its scan output, its group and its clock (``chain adc_d0[0] scan_out[0] # group 0 clock clk_group0``), followed by its flops in order from input to output. The chain order is set anew by each placement, so the file is only valid with the netlist of the same run.
 
 Scan output strobe
 ~~~~~~~~~~~~~~~~~~
@@ -221,7 +223,7 @@ group 2      11.1 to 29.4 ns   26.2 to 42.0 ns   26.2 to 29.4 ns
 all six pins 11.1 to 22.8 ns   26.2 to 26.9 ns   none
 ============ ================= ================= ===============
 
-No single strobe works at both corners, so each group is strobed at its own time, for example 15 ns, 21.5 ns and 27.8 ns for groups 0, 1 and 2 (estimate). Route-1's tree reaches its latest leaf 5.8 ns after the pad at slow, against the 1.2 ns assumed, and the strobe windows have not been measured on it. The test program must take its strobe times from shift-mode STA of the final database.
+No single strobe works at both corners, so each group is strobed at its own time, for example 15 ns, 21.5 ns and 27.8 ns for groups 0, 1 and 2 (estimate). Route-8's tree reaches its latest leaf 5.0 ns after the pad at slow, against the 1.2 ns assumed, and the strobe windows counted from the pin have not been measured on it. Shift-mode STA of route-8 meets the 12.0 ns strobe of the table above, counted from each group clock, at slow and at fast. The test program must take its strobe times from shift-mode STA of the final database.
 
 Host and synthesizer
 --------------------
@@ -274,9 +276,9 @@ The manifest is written only when all views have been read back without a fault 
 Open items
 ----------
 
-The following were not met or not measured on route-1 and bear on integration:
+The following bear on integration:
 
-* Setup and hold are not closed. Route-1 misses setup in func and capture by 2.82 ns and hold by 0.46 ns at fast, and in shift ``scan_out[5]`` misses its strobe by 1.22 ns and the scan inputs miss hold by 0.34 ns at fast. The timing views describe that database.
-* The route-1 GDS has 141 DRC markers at the pad straps. The fixes of commit 20d09d4 have run only on the pad ring, not in a routed run. LVS passes.
-* The timing views are checked for their pins and arcs, not for their values. The corner parasitics scale one nominal model instead of using a corner rule deck, and the supply netlist has not been through LVS.
-* The bond pad centres, the chain definitions with their group and clock, and both IR reports must come from the next routed run.
+* ``signoff`` keeps ``routing:top_layer`` open, because it counts the 47 signal ports on their TopMetal2 bond pads as signal wires above Metal5. No signal or clock wire runs above Metal5 (``make top-layer``).
+* Setup at slow has 15 ps of margin and ``clk_group0``'s port skew in shift 5 ps, so the timing views describe a design without reserve at those points.
+* The timing views are checked for their pins and arcs, not for their values. The corner parasitics scale one nominal model (by 1.11 and 0.89, where ``signoff`` uses 1.12 and 0.88) instead of using a corner rule deck, and the hand-off's supply netlist has not itself been through LVS.
+* Every power and IR figure rests on the typical Liberty and is an estimate.
