@@ -112,7 +112,7 @@ Times from the start: placement done at 9 minutes, tree at 16, global route at 2
 Sign-off
 --------
 
-``signoff run`` on 8 cores took 1 hour 36 minutes::
+``signoff run`` on 8 cores took 1 hour 35 minutes, and the own checks 39 minutes, so ``make signoff`` ended 5 hours 3 minutes after it started (rc 0)::
 
     PASS  slack        54 of 54 items passed, 1023 s
     PASS  electrical   28 of 28 items passed, 1012 s
