@@ -1,5 +1,5 @@
 Route-8: scan delay net names, two touch-up rounds, and the func IR workload from zero
-=====================================================================================
+======================================================================================
 
 Run ``route-8`` is ``make signoff FLOW_THREADS=8 SIGNOFF_CORES=8`` on a clean checkout of ba96ff8 with an empty build folder. Its synthesis, placement, tree and global route are those of route-7 (the global route database came out byte for byte the same). It differs from route-7 in three places, each found on route-7's databases.
 
