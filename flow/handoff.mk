@@ -25,12 +25,12 @@ corner_libs = $(PLATFORM_LIB)/sg13g2_io_$(word 2,$(CORNER_$(1))).lib signoff/lib
 handoff_libs = $(PLATFORM_LIB)/sg13g2_stdcell_$(word 1,$(CORNER_$(1))).lib $(call corner_libs,$(1))
 
 # The platform's OpenRCX rules hold one nominal model. Slow and fast scale
-# its resistance and capacitance by 11% up and down, close to the max and min
-# RC that sign-off times this kit with.
+# its capacitance by 1.12 and 0.88 and keep its resistance, as the sign-off
+# corners do.
 HANDOFF_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-RC_SCALE_slow = 1.11
+RC_SCALE_slow = 1.12
 RC_SCALE_typ = 1.0
-RC_SCALE_fast = 0.89
+RC_SCALE_fast = 0.88
 
 # The 47 signal ports and the 4 reserved pads meet their bond pads by pin
 # overlap, so their nets have no wire to extract, and the reserved pads'

@@ -56,12 +56,11 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_ODB)
 
 # PARASITICS
-# The platform has one OpenRCX model. A corner scales its resistance and
-# both capacitances by HANDOFF_RC_SCALE after extraction.
+# The platform has one OpenRCX model. A corner scales both capacitances by
+# HANDOFF_RC_SCALE after extraction and keeps the nominal resistance.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
-adjust_rc -res_factor $::env(HANDOFF_RC_SCALE) -cc_factor $::env(HANDOFF_RC_SCALE) \
-  -gndc_factor $::env(HANDOFF_RC_SCALE)
+adjust_rc -res_factor 1.0 -cc_factor $::env(HANDOFF_RC_SCALE) -gndc_factor $::env(HANDOFF_RC_SCALE)
 write_spef ${prefix}_$corner.spef
 read_spef ${prefix}_$corner.spef
 
