@@ -94,12 +94,14 @@ top-layer: $(FINAL_ODB)
 top-layer-bad: $(FINAL_ODB)
 	tests/check_top_layer_bad.sh $<
 
-# Shift group offsets at fast (each step at least 3 ns) and at slow (reported).
+# Shift group offsets at fast (each step at least 3 ns) and at slow (reported),
+# and at slow the group muxes against the 25 ns that clk is held low before
+# scan_en changes.
 group-offsets: $(FINAL_ODB) $(FINAL_SPEF)
-	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=constraints/shift.sdc MINIMUM_STEP=3.0 \
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=constraints/shift.sdc MINIMUM_STEP=3.0 CLOCK_LOW=0 \
 	  CORNER_LIBS="$(PLATFORM_LIB)/sg13g2_stdcell_$(word 1,$(CORNER_fast)).lib $(call corner_libs,fast)" \
 	  openroad -exit -no_splash -threads 1 scripts/group_offsets.tcl
-	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=constraints/shift.sdc MINIMUM_STEP=0 \
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=constraints/shift.sdc MINIMUM_STEP=0 CLOCK_LOW=25.0 \
 	  CORNER_LIBS="$(PLATFORM_LIB)/sg13g2_stdcell_$(word 1,$(CORNER_slow)).lib $(call corner_libs,slow)" \
 	  openroad -exit -no_splash -threads 1 scripts/group_offsets.tcl
 

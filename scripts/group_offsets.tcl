@@ -1,12 +1,12 @@
 # Run with openroad -exit, one corner a session. ODB, SPEF, SDC, CORNER_LIBS
-# (space separated) and MINIMUM_STEP (ns, 0 to report only) come from the
-# environment.
+# (space separated), MINIMUM_STEP and CLOCK_LOW (ns, 0 to report only) come
+# from the environment.
 proc fail { message } {
   puts "GROUP OFFSETS FAIL: $message"
   exit 1
 }
 
-foreach name {ODB SPEF SDC CORNER_LIBS MINIMUM_STEP} {
+foreach name {ODB SPEF SDC CORNER_LIBS MINIMUM_STEP CLOCK_LOW} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     fail "$name is not set"
   }
@@ -68,7 +68,36 @@ foreach group {1 2} {
   }
   lappend steps [format %.2f $step]
 }
-puts "GROUP OFFSETS $verdict: steps [join $steps { and }] ns, at least $::env(MINIMUM_STEP) ns"
+
+# MUX SWITCHING
+# The tester holds clk low for CLOCK_LOW before scan_en changes. The last pulse
+# of a delayed group must have left its mux by then, or the mux cuts it. The
+# scan_en path to the mux select is not counted, which only adds margin. The
+# fall is taken from the edge of the waveform, so the board driver counts in.
+set port_fall [sta::time_sta_ui [lindex [[get_clocks clk] waveform] 1]]
+foreach group {1 2} {
+  set pin [get_pins -quiet u_clock_reset.u_group_mux$group.u_cell/A1]
+  if { [llength $pin] != 1 } {
+    fail "no delayed input on the mux of group $group"
+  }
+  set fall [get_property $pin arrival_max_fall]
+  if { ![string is double -strict $port_fall] || ![string is double -strict $fall] || abs($fall) > 1e3 } {
+    fail "no falling clock arrival at the mux of group $group"
+  }
+  set after [expr { $fall - $port_fall }]
+  set margin [expr { $::env(CLOCK_LOW) - $after }]
+  puts [format "mux %d: delayed clock falls %.3f ns after clk at the pin" $group $after]
+  if { $::env(CLOCK_LOW) > 0 && $margin <= 0 } {
+    set verdict FAIL
+  }
+  lappend margins [format %.2f $margin]
+}
+
+set summary "steps [join $steps { and }] ns, at least $::env(MINIMUM_STEP) ns"
+if { $::env(CLOCK_LOW) > 0 } {
+  append summary "; mux margins [join $margins { and }] ns with clk low $::env(CLOCK_LOW) ns before scan_en changes"
+}
+puts "GROUP OFFSETS $verdict: $summary"
 if { $verdict ne "PASS" } {
   exit 1
 }

@@ -33,10 +33,12 @@ expect_fail() {
 }
 
 # BAD INPUTS
-expect_fail "steps shorter than the limit" ODB="$odb" SPEF="$spef" SDC="$here/constraints/shift.sdc" MINIMUM_STEP=20
-expect_fail "constraints without group clocks" ODB="$odb" SPEF="$spef" SDC="$here/constraints/func.sdc" MINIMUM_STEP=3
-expect_fail "missing parasitics" ODB="$odb" SPEF="$odb.missing.spef" SDC="$here/constraints/shift.sdc" MINIMUM_STEP=3
-expect_fail "limit not set" ODB="$odb" SPEF="$spef" SDC="$here/constraints/shift.sdc" MINIMUM_STEP=
+expect_fail "steps shorter than the limit" ODB="$odb" SPEF="$spef" SDC="$here/constraints/shift.sdc" MINIMUM_STEP=20 CLOCK_LOW=0
+expect_fail "clk low shorter than the last pulse" ODB="$odb" SPEF="$spef" SDC="$here/constraints/shift.sdc" MINIMUM_STEP=3 CLOCK_LOW=2
+expect_fail "constraints without group clocks" ODB="$odb" SPEF="$spef" SDC="$here/constraints/func.sdc" MINIMUM_STEP=3 CLOCK_LOW=0
+expect_fail "missing parasitics" ODB="$odb" SPEF="$odb.missing.spef" SDC="$here/constraints/shift.sdc" MINIMUM_STEP=3 CLOCK_LOW=0
+expect_fail "limit not set" ODB="$odb" SPEF="$spef" SDC="$here/constraints/shift.sdc" MINIMUM_STEP= CLOCK_LOW=0
+expect_fail "clk low time not set" ODB="$odb" SPEF="$spef" SDC="$here/constraints/shift.sdc" MINIMUM_STEP=3 CLOCK_LOW=
 
 if [ $failures -ne 0 ]; then
   echo "BAD INPUTS FAIL: $failures cases not caught"
