@@ -3,7 +3,7 @@ Hammerhead-IFR integration notes
 
 Hammerhead-IFR is one flat die in IHP SG13G2. A ring of 71 pads surrounds a core with the IF detector, the correction engine and nine SRAM macros, clocked at 103 MHz. Each signal and supply reaches a 70 um bond pad on TopMetal2, so the die is bonded as it stands. The only work left to chip assembly inside the die is the analog group's process monitor and clamp, which go into a reserved corner of the core with four reserved pads beside it.
 
-Layout and timing figures below come from run ``route-8``, the ``make signoff`` run of release 1.0 (commit ba96ff8, record ``runs/route_8.rst``), unless a row names another run. The outline and the pad ring have not changed since route-1. The design is not signed off, because ``signoff`` keeps one item open that it cannot judge on a padded chip (see Open items).
+Layout and timing figures below come from run ``route-8``, the ``make signoff`` run of release 1.0 (commit ba96ff8, record ``runs/route_8.rst``), unless a row names another run. The hand-off files are those of release 1.0.1 (commit 27a4996), built from the same database with the corner parasitics scaled as the sign-off corners scale them. The outline and the pad ring have not changed since route-1. The design is not signed off, because ``signoff`` keeps one item open that it cannot judge on a padded chip (see Open items).
 
 Outline
 -------
@@ -190,7 +190,7 @@ Both test pins are static levels for the whole of a mode. Every flop is a scan f
 
 The tester must follow these rules:
 
-* ``clk`` is held low for at least 25 ns before ``scan_en`` changes. The group muxes follow ``scan_en``, and they must switch while both of their inputs are low, or a clock pulse is cut. In route-1 group 2's falling edge left its mux about 22 ns after ``clk`` fell at the pin, at slow. Route-8's delay lines are shorter (8.55 and 8.43 ns at slow, against 11.54 and 9.16), so its margin is larger, but it was not measured again.
+* ``clk`` is held low for at least 25 ns before ``scan_en`` changes. The group muxes follow ``scan_en``, and they must switch while both of their inputs are low, or a clock pulse is cut. On route-8's database the delayed clock of group 2 falls at its mux 19.88 ns after ``clk`` falls at the pin, at slow, which leaves 5.12 ns of the 25 ns (group 1: 10.92 ns, 14.08 ns left). ``make group-offsets`` checks this at slow without counting the ``scan_en`` path to the mux, which only adds margin.
 * The functional inputs (``spi_mosi``, ``spi_cs_n``, ``sweep_lock``, ``rst_n`` and the ADC pins that are not scan inputs) are held still in shift and capture, with ``rst_n`` high.
 * The SRAMs take ``test_mode`` into their enable and are idle in both test modes, so scan does not test them.
 
@@ -257,9 +257,9 @@ File                           Contents and how it is made
 ``hammerhead_slow.lib``        timing view at 1.08 V, 3.0 V, 125 C, func constraints without board driver
 ``hammerhead_typ.lib``         timing view at 1.2 V, 3.3 V, 25 C
 ``hammerhead_fast.lib``        timing view at 1.32 V, 3.6 V, -40 C (SRAMs at their -55 C Liberty)
-``hammerhead_slow.spef``       parasitics, OpenRCX with resistance and capacitance scaled by 1.11
+``hammerhead_slow.spef``       parasitics, OpenRCX with capacitance scaled by 1.12
 ``hammerhead_typ.spef``        parasitics, the nominal extraction
-``hammerhead_fast.spef``       parasitics, scaled by 0.89
+``hammerhead_fast.spef``       parasitics, capacitance scaled by 0.88
 ``hammerhead_func.sdc``        copy of ``constraints/func.sdc``
 ``hammerhead_shift.sdc``       copy of ``constraints/shift.sdc``
 ``hammerhead_capture.sdc``     copy of ``constraints/capture.sdc``
@@ -280,5 +280,5 @@ The following bear on integration:
 
 * ``signoff`` keeps ``routing:top_layer`` open, because it counts the 47 signal ports on their TopMetal2 bond pads as signal wires above Metal5. No signal or clock wire runs above Metal5 (``make top-layer``).
 * Setup at slow has 15 ps of margin and ``clk_group0``'s port skew in shift 5 ps, so the timing views describe a design without reserve at those points.
-* The timing views are checked for their pins and arcs, not for their values. The corner parasitics scale one nominal model (by 1.11 and 0.89, where ``signoff`` uses 1.12 and 0.88) instead of using a corner rule deck, and the hand-off's supply netlist has not itself been through LVS.
+* The timing views are checked for their pins and arcs, not for their values. The corner parasitics scale the capacitance of one nominal model by 1.12 and 0.88, as the sign-off corners do, instead of using a corner rule deck, and the hand-off's supply netlist has not itself been through LVS.
 * Every power and IR figure rests on the typical Liberty and is an estimate.

@@ -18,9 +18,9 @@ hammerhead.lef             9,124       write_abstract_lef -bloat_occupied_layers
 hammerhead_slow.lib        43,674      write_timing_model with the func constraints, one session a corner
 hammerhead_typ.lib         43,633      write_timing_model
 hammerhead_fast.lib        43,632      write_timing_model
-hammerhead_slow.spef       81,789,530  OpenRCX scaled by 1.11, in the session of the corner's timing view
+hammerhead_slow.spef       81,789,530  OpenRCX, R and C scaled by 1.11, in the session of the corner's timing view
 hammerhead_typ.spef        81,583,732  OpenRCX
-hammerhead_fast.spef       81,834,888  OpenRCX scaled by 0.89
+hammerhead_fast.spef       81,834,888  OpenRCX, R and C scaled by 0.89
 hammerhead_func.sdc        3,950       copy of constraints/func.sdc
 hammerhead_shift.sdc       5,024       copy of constraints/shift.sdc
 hammerhead_capture.sdc     1,466       copy of constraints/capture.sdc
@@ -71,6 +71,27 @@ This is the first hand-off that carries measured IR reports. Both name their act
 The func activity is the bench's workload run on the final netlist, cut to points 0 to 63 (82 exchanges at a dwell of 32 sets), with a peak window of 100 cycles at 60.47 mW; the shift activity is the scan shift simulation through every chain, with a peak window at 93.90 mW. Both reports rest on the typical Liberty and are estimates.
 
 In the timing views the largest insertion delay of ``clk`` (rising edge, ``max_clock_tree_path``) is 4.78 ns at slow, 3.02 ns at typical and 2.00 ns at fast (route-1: 7.05, 4.69 and 3.23 ns).
+
+Release 1.0.1
+-------------
+
+Release 1.0 scaled the corner parasitics' resistance and capacitance by 1.11 and 0.89, while ``signoff`` times the kit with the nominal resistance and the capacitance scaled by 1.12 and 0.88. 9b586ed makes the hand-off do the same, and the corner views were built again from route-8's final files in a clean checkout of 27a4996::
+
+    make -j 4 handoff HANDOFF_RUN=route-8 -o <results>/6_final.gds -o <results>/6_final.odb \
+      -o <results>/scan_chains.txt -o <func_ir>/func_ir_report.txt -o <shift_ir>/shift_ir_report.txt
+
+It took 1 minute 41 seconds. Only the corner files changed:
+
+==================== =========== ===========
+File                 Bytes 1.0   Bytes 1.0.1
+==================== =========== ===========
+hammerhead_slow.lib  43,674      43,673
+hammerhead_fast.lib  43,632      43,630
+hammerhead_slow.spef 81,789,530  81,567,208
+hammerhead_fast.spef 81,834,888  81,622,383
+==================== =========== ===========
+
+The other files have the same checksums as in release 1.0, apart from the typical SPEF, which differs only in its ``*DATE`` line. The read-back gave the same 15 lines and 2 copies, and the manifest reads ``run route-8``, ``commit 27a49969f877...`` and ``tree clean``. The output delay of ``spi_miso`` at the smallest load moved from 7.212 to 7.210 ns in the slow view and from 2.762 to 2.774 ns in the fast view. The fast view keeps fast delays (2.77 ns against 7.21 ns at slow), so writing one corner a session holds.
 
 Not checked
 -----------

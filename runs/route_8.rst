@@ -168,4 +168,4 @@ The IR figures of the own checks rest on the typical Liberty with the project's 
 What was not run
 ----------------
 
-``make signoff`` ran every item and every own check. Not run on route-8: the bad-input twins of the own checks (each was seen to fail on an earlier run), the stricter antenna deck of the flow notes, and a measurement of group 2's mux switching margin against the 25 ns tester rule (last measured on route-1). ``clocks`` passes without printing its skews, so the skew figures above come from ``touchup-8b``, whose logged figures route-8 repeats line for line.
+``make signoff`` ran every item and every own check. Not run within route-8: the bad-input twins of the own checks (each was seen to fail on an earlier run), the stricter antenna deck of the flow notes, and a measurement of group 2's mux switching margin against the 25 ns tester rule (last measured on route-1). All three were run later on route-8's database (``runs/checks_route8.rst``). ``clocks`` passes without printing its skews, so the skew figures above come from ``touchup-8b``, whose logged figures route-8 repeats line for line.

@@ -6,7 +6,9 @@ Hammerhead-IFR is the IF detector and error-correction chip of a two-port vector
 
 ## Release 1.0
 
-Release 1.0 is commit ba96ff8. Its run is `route-8`: `make signoff FLOW_THREADS=8 SIGNOFF_CORES=8` on a clean checkout of that commit with an empty build folder, 5 hours 3 minutes from RTL to the last own check (`runs/route_8.rst`). It ended `SIGNOFF OPEN`: 29 items passed, and only `routing` is open, on its `top_layer` row. The hand-off views were built from the same database by `make handoff HANDOFF_RUN=route-8` (`runs/handoff_route8.rst`). Later commits change only `runs/`, `doc/`, `signoff/pending` and this file.
+Release 1.0 is commit ba96ff8. Its run is `route-8`: `make signoff FLOW_THREADS=8 SIGNOFF_CORES=8` on a clean checkout of that commit with an empty build folder, 5 hours 3 minutes from RTL to the last own check (`runs/route_8.rst`). It ended `SIGNOFF OPEN`: 29 items passed, and only `routing` is open, on its `top_layer` row. The hand-off views were built from the same database by `make handoff HANDOFF_RUN=route-8` (`runs/handoff_route8.rst`).
+
+Release 1.0.1 is commit 27a4996, with the same layout. Its hand-off rebuilt the corner parasitics and timing views of route-8's database with the sign-off corners' scaling (capacitance by 1.12 and 0.88, nominal resistance), and `make group-offsets` also checks the group muxes against the tester's 25 ns of `clk` low. The flow scripts that build the database are those of ba96ff8. The bad-input twins, the mux margin and the antenna decks were run on route-8's database after the release (`runs/checks_route8.rst`).
 
 The design is not signed off, since only SIGNOFF PASS counts, and `signoff` keeps `routing:top_layer` open: it counts the 47 signal ports, which lie on their TopMetal2 bond pads as a padded chip's ports must. That row stands in `signoff/pending` as a fault of the check, and `make top-layer` stands in for it. Every other item and every own check passed on route-8.
 
@@ -26,6 +28,7 @@ Every figure is from route-8 (commit ba96ff8) unless the row names another run.
 | Clock slew and port skew | 150 ps at typ; port skew 0.6 ns in every mode | met (`clocks`, 21 of 21 items); shift port skew 0.595 ns for `clk_group0` and 0.427 ns for `clk_group2` on touchup-8b, whose database route-8 repeats | route-8, touchup-8b |
 | Latest clock leaf, func, slow | 3.0 ns (own aim) | 5.006 ns after the balance (placement parasitics) | route-8 |
 | Shift group offsets (R9) | at least 3 ns a step at fast | 3.80 and 3.64 ns (slow 8.55 and 8.43 ns) | route-8, `make group-offsets` |
+| Group mux switching, slow | last delayed pulse gone within the 25 ns of `clk` low before `scan_en` changes | group 2 falls at its mux 19.88 ns after `clk`, 5.12 ns to spare (group 1 14.08 ns) | route-8 database, `make group-offsets` of 27a4996 |
 | Static IR drop, func, 1.25 x peak | 2% per rail | VDD 0.97%, VSS 0.75% (peak window 60.47 mW, estimate) | route-8, `make func-ir` |
 | Static IR drop, func workload | 1.6% at the workload's power | VDD 0.44%, VSS 0.39% at 51.08 mW | route-8, `signoff` ir |
 | Static IR drop, shift, 1.25 x peak | 2% per rail | VDD 0.88%, VSS 0.72% (peak window 93.90 mW, estimate) | route-8, `make shift-ir` |
@@ -40,6 +43,7 @@ Every figure is from route-8 (commit ba96ff8) unless the row names another run.
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | verify (113ceb5); passes on route-8 with the same seven survivors |
 | Equivalence, RTL against the final netlist | proved | `equiv` and `rtl` pass (216 of 26,107 compare points of `rtl` rest on 20,000 random cycles) | route-8 |
 | DRC and LVS | clean | DRC clean: the kit's KLayout rules and density deck give no marker on the GDS with seal ring and fill; LVS 26 of 26 items | route-8 |
+| Antennas | the kit's ratios | `check_antennas` (the `antenna` item) and the kit's `antenna.drc` on the GDS: none over; the stricter copy of the flow notes: three nets over 200, one of them over its 220 (226.9 on a TR1 input) | route-8, route-8 database (`runs/checks_route8.rst`) |
 
 `verify` is `make verify` (`signoff run --only lock,design,bench,coverage,mutants`) on the frozen RTL with the bench of 113ceb5. The IR figures rest on the typical Liberty only and are estimates.
 
@@ -57,8 +61,8 @@ Closed:
 - Equivalence of the final netlist with the RTL (`equiv`, `rtl`). Route-7's `rtl` failure came from the names of the scan input delay nets, which the check took for the names of the registers behind them; the step now leaves the tool's own names (`runs/route_8.rst`).
 - Static IR drop within the limit in both modes at 1.25 times peak, from the six core pads per rail: func 0.97% and shift 0.88% on the worst rail (estimates on the typical Liberty). The func check's workload run now starts every register at zero; its failures on route-7 followed the random start values (`runs/route_8.rst`).
 - DRC with the kit's decks and LVS (`runs/route_6.rst` for the fill and density fixes).
-- The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets, placed-design checks, scan shift simulation on the final netlist, four-state reset check, func IR and shift IR at 1.25 times peak, hold-buffer area, top layer of signal wires and the shift group offsets. All pass on route-8.
-- The hand-off (`make handoff HANDOFF_RUN=route-8`): GDS with seal ring and fill, netlists with and without supplies, abstract LEF, Liberty and SPEF per corner, SDC per mode, pinout, chain definitions and both IR reports, each read back once by a tool that uses it, with a manifest (`runs/handoff_route8.rst`).
+- The project's own checks, each with a bad-input run that fails as it should: floorplan and scan targets, placed-design checks, scan shift simulation on the final netlist, four-state reset check, func IR and shift IR at 1.25 times peak, hold-buffer area, top layer of signal wires and the shift group offsets with the group mux margin. All pass on route-8, and every bad-input twin was run again on route-8's database and caught each case.
+- The hand-off (`make handoff HANDOFF_RUN=route-8`): GDS with seal ring and fill, netlists with and without supplies, abstract LEF, Liberty and SPEF per corner, SDC per mode, pinout, chain definitions and both IR reports, each read back once by a tool that uses it, with a manifest (`runs/handoff_route8.rst`). The corner views of release 1.0.1 use the sign-off corners' parasitic scaling.
 
 Open:
 
@@ -71,7 +75,8 @@ Open:
 - `rtl` is not a full proof: 216 of its 26,107 compare points (in the correction engine's operand selection) rest on 20,000 random cycles.
 - The func IR figure simulates 64 of the 512 points of the sweep, and every power and drop figure of both IR reports rests on the typical Liberty only. The workload run starts every register at zero, so it does not show what a random start would do; the four-state check covers reset instead.
 - The cell count is 1.66 times the planned 31,000, mainly the correction engine's four 28x28 multipliers.
-- The hand-off SPEF of the slow and fast corners scales the nominal extraction by 1.11 and 0.89, where `signoff` and the repair stage use 1.12 and 0.88.
+- The stricter antenna deck of the flow notes flags one input of TR1 (probably `A_MEN`) at a ratio of 226.9, above the 220 that the notes accept, and two other nets at 201.3 and 203.2. The kit's deck and `check_antennas` pass them, because the SRAM's LEF has no antenna areas for the macro's own Metal2. The fix, a diode beside each SRAM input before global routing, needs a new route and is not in route-8.
+- The repair stage scales resistance as well as capacitance by 1.12 and 0.88, where `signoff` and the hand-off keep the nominal resistance.
 - `flow/scripts/route_eco.tcl` still holds its own copies of the procedures in `flow/scripts/eco_common.tcl`, which the touch-up stage uses.
 
 ## Using the repository
