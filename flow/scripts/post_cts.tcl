@@ -272,6 +272,63 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper
+
+# SRAM INPUT DIODES
+# The SRAM's LEF gives each input its gate area but not the macro's own
+# Metal2, so check_antennas passes nets that break the ratio in the GDS: on
+# route-8 the stricter antenna deck read 226.9 against 200 on a TR1 input.
+# Every SRAM input that a cell drives gets a diode in the first row beyond the
+# halo at its pin, which the placer moves to the nearest free site. Tied
+# inputs have short nets and clock pins sit on the tree, so both are left out.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" } {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]] } {
+        set tied 1
+      }
+    }
+    if { $tied } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set below [expr { [$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax] }]
+    set y ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if { [$row_box xMin] > $x || [$row_box xMax] < $x + [$diode_master getWidth] } {
+        continue
+      }
+      if { $below && [$row_box yMax] <= [$macro_box yMin] && ($y eq "" || [$row_box yMin] > $y) } {
+        set y [$row_box yMin]
+      }
+      if { !$below && [$row_box yMin] >= [$macro_box yMax] && ($y eq "" || [$row_box yMin] < $y) } {
+        set y [$row_box yMin]
+      }
+    }
+    if { $y eq "" } {
+      utl::error FLW 923 "No row beside [$inst getName]/[[$iterm getMTerm] getName] for its diode."
+    }
+    set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+puts "SRAM input diodes: $diodes"
+
 detailed_placement
 global_connect
 estimate_parasitics -placement
