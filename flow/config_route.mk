@@ -19,6 +19,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# A diode beside each SRAM input (post_cts.tcl). On route-8's placement it
+# cleared the stricter antenna deck's SRAM gates but moved clk_group0's shift
+# port skew from 0.595 to 0.617 ns (runs/diodes_trial.rst), so it stays off
+# until that skew has margin.
+export SRAM_DIODES ?= 0
 export HOLD_SLACK_MARGIN = 0.04
 
 # Sign-off extracts about a fifth more capacitance on long nets than the

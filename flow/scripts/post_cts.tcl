@@ -280,10 +280,11 @@ repair_timing_helper
 # Every SRAM input that a cell drives gets a diode in the first row beyond the
 # halo at its pin, which the placer moves to the nearest free site. Tied
 # inputs have short nets and clock pins sit on the tree, so both are left out.
+# The step runs only with SRAM_DIODES=1 (see config_route.mk).
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "BLOCK" } {
+  if { !$::env(SRAM_DIODES) || [[$inst getMaster] getType] ne "BLOCK" } {
     continue
   }
   set macro_box [$inst getBBox]
