@@ -22,8 +22,7 @@ export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # A diode beside each SRAM input (post_cts.tcl). On route-8's placement it
 # cleared the stricter antenna deck's SRAM gates but moved clk_group0's shift
-# port skew from 0.595 to 0.617 ns (runs/diodes_trial.rst), so it stays off
-# until that skew has margin.
+# port skew from 0.595 to 0.617 ns, so it stays off until that skew has margin.
 export SRAM_DIODES ?= 0
 export HOLD_SLACK_MARGIN = 0.04
 
