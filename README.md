@@ -8,7 +8,7 @@ Hammerhead-IFR is the IF detector and error-correction chip of a two-port vector
 
 Release 1.0 is commit ba96ff8. Its run is `route-8`: `make signoff FLOW_THREADS=8 SIGNOFF_CORES=8` on a clean checkout of that commit with an empty build folder, 5 hours 3 minutes from RTL to the last own check (`runs/route_8.rst`). It ended `SIGNOFF OPEN`: 29 items passed, and only `routing` is open, on its `top_layer` row. The hand-off views were built from the same database by `make handoff HANDOFF_RUN=route-8` (`runs/handoff_route8.rst`).
 
-Release 1.0.1 is commit 27a4996, with the same layout. Its hand-off rebuilt the corner parasitics and timing views of route-8's database with the sign-off corners' scaling (capacitance by 1.12 and 0.88, nominal resistance), and `make group-offsets` also checks the group muxes against the tester's 25 ns of `clk` low. The flow scripts that build the database are those of ba96ff8. The bad-input twins, the mux margin and the antenna decks were run on route-8's database after the release (`runs/checks_route8.rst`). Later commits add the SRAM input diodes behind `SRAM_DIODES`, off by default, so `make signoff` builds the layout of release 1.0.
+Release 1.0.1 is commit 27a4996, with the same layout. Its hand-off rebuilt the corner parasitics and timing views of route-8's database with the sign-off corners' scaling (capacitance by 1.12 and 0.88, nominal resistance), and `make group-offsets` also checks the group muxes against the tester's 25 ns of `clk` low. The flow scripts that build the database are those of ba96ff8. The bad-input twins, the mux margin and the antenna decks were run on route-8's database after the release (`runs/checks_route8.rst`). Later commits add the SRAM input diodes behind `SRAM_DIODES`, off by default, so `make signoff` runs the flow steps of release 1.0 unchanged.
 
 The design is not signed off, since only SIGNOFF PASS counts, and `signoff` keeps `routing:top_layer` open: it counts the 47 signal ports, which lie on their TopMetal2 bond pads as a padded chip's ports must. That row stands in `signoff/pending` as a fault of the check, and `make top-layer` stands in for it. Every other item and every own check passed on route-8.
 
