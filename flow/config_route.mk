@@ -21,9 +21,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # A diode beside each SRAM input (post_cts.tcl). On route-8's placement it
-# cleared the stricter antenna deck's SRAM gates but moved clk_group0's shift
-# port skew from 0.595 to 0.617 ns, so it stays off until that skew has margin.
-export SRAM_DIODES ?= 0
+# cleared the stricter antenna deck's SRAM gates. It needs the touch-up's own
+# feed of the ADC test mux, without which clk_group0's shift port skew read
+# 0.617 ns (runs/feed_trial.rst).
+export SRAM_DIODES ?= 1
 export HOLD_SLACK_MARGIN = 0.04
 
 # Sign-off extracts about a fifth more capacitance on long nets than the

@@ -155,7 +155,7 @@ proc touchup_round { round spef_prefix } {
 
   # ADC TEST MUX INPUT
   # In the test modes the ADC tree hangs below group 0's clock through the
-  # ADC test mux, which sits beside the ADC clock pad, 700 um from the clock
+  # ADC test mux, which sits beside the ADC clock pad, 800 um from the clock
   # cluster. The balance buffer that drove this wire also drove the group's
   # own tree, so in shift the ADC registers at the ports came 0.40 to 0.62 ns
   # after the mean of the group (diodes-8, limit 0.6 ns). The mux's test input
