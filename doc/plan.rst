@@ -62,6 +62,8 @@ The three group muxes and both delay lines form one cluster, placed and fixed be
 
 The tree builder clusters sinks by fanout, so sinks scattered over the core (the ADC pointer registers and the reset synchronizers among them) shared leaves whose registers lay up to 1.15 mm from the leaf buffer. After the build, every register more than 200 um from its leaf buffer gets a buffer of its own cluster (150 um across at most), and the balance passes (``flow/scripts/clock_balance.tcl``) then pad every early branch up to the latest leaf. On route-7 and route-8 the step added 49 buffers, and the latest leaf came to 5.006 ns at slow with 481 balance buffers, against 5.307 ns and 394 on route-6. The better balance cut the hold buffers after the tree from 658 to 242. The SPI output register takes the falling edge through an inverter, which the tree builder hangs on a leaf. In shift, where the SPI tree hangs below group 2's clock, that register came out 0.641 ns after the mean of the group's port registers (route-7, against 0.6 ns). The touch-up after routing feeds the inverter from the first buffer below the SPI clock mux instead, two buffer levels earlier, and route-8 reads 0.427 ns.
 
+The ADC test mux has the same kind of problem in group 0. It sits among the ADC registers, 800 um from the cluster, and the balance buffer that drove that wire also drove group 0's own tree. ``signoff`` measures a port register against the mean of all the group's sinks, and group 0's tree spans 1.3 ns, while the ADC registers that head and end its chains arrive near its latest leaf. On trial diodes-8 the worst of them came 0.617 ns after the mean. The touch-up now feeds the mux's test input from a buffer of its own on the group mux output, which gives 0.553 ns on route-8's database and 0.585 ns with the SRAM input diodes (``runs/feed_trial.rst``).
+
 ======= ========= ======= ======== ========================= ======================
 Mode    test_mode scan_en ``clk``  Other clocks              Group offsets
 ======= ========= ======= ======== ========================= ======================

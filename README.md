@@ -8,7 +8,7 @@ Hammerhead-IFR is the IF detector and error-correction chip of a two-port vector
 
 Release 1.0 is commit ba96ff8. Its run is `route-8`: `make signoff FLOW_THREADS=8 SIGNOFF_CORES=8` on a clean checkout of that commit with an empty build folder, 5 hours 3 minutes from RTL to the last own check (`runs/route_8.rst`). It ended `SIGNOFF OPEN`: 29 items passed, and only `routing` is open, on its `top_layer` row. The hand-off views were built from the same database by `make handoff HANDOFF_RUN=route-8` (`runs/handoff_route8.rst`).
 
-Release 1.0.1 is commit 27a4996, with the same layout. Its hand-off rebuilt the corner parasitics and timing views of route-8's database with the sign-off corners' scaling (capacitance by 1.12 and 0.88, nominal resistance), and `make group-offsets` also checks the group muxes against the tester's 25 ns of `clk` low. The flow scripts that build the database are those of ba96ff8. The bad-input twins, the mux margin and the antenna decks were run on route-8's database after the release (`runs/checks_route8.rst`). Later commits add the SRAM input diodes behind `SRAM_DIODES`, off by default, so `make signoff` runs the flow steps of release 1.0 unchanged.
+Release 1.0.1 is commit 27a4996, with the same layout. Its hand-off rebuilt the corner parasitics and timing views of route-8's database with the sign-off corners' scaling (capacitance by 1.12 and 0.88, nominal resistance), and `make group-offsets` also checks the group muxes against the tester's 25 ns of `clk` low. The flow scripts that build the database are those of ba96ff8. The bad-input twins, the mux margin and the antenna decks were run on route-8's database after the release (`runs/checks_route8.rst`). After release 1.0.1 the flow gained two steps that no whole `make signoff` has run yet: a diode beside each SRAM input at the tree stage (`SRAM_DIODES`, on by default) and, in the touch-up, a buffer of its own for the ADC test mux input. On trial diodes-feed-8, which ran the touch-up and every later stage on the repaired database of the diode trial, all 15 items that it ran passed but `routing:top_layer`, and so did every own check that depends on the route: setup +0.038 ns, hold +0.069 ns, `clk_group0`'s shift port skew 0.585 ns, DRC and LVS clean (`runs/feed_trial.rst`). A whole run at 8 threads should rebuild that database. The table below keeps route-8's figures, since route-8 is the release.
 
 The design is not signed off, since only SIGNOFF PASS counts, and `signoff` keeps `routing:top_layer` open: it counts the 47 signal ports, which lie on their TopMetal2 bond pads as a padded chip's ports must. That row stands in `signoff/pending` as a fault of the check, and `make top-layer` stands in for it. Every other item and every own check passed on route-8.
 
@@ -67,7 +67,7 @@ Closed:
 Open:
 
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the verdict is SIGNOFF OPEN and not SIGNOFF PASS.
-- Setup at slow has 15 ps of margin and `clk_group0`'s port skew in shift 5 ps (0.595 ns against 0.6 ns), so a small change of the flow or the tools can break either. The worst setup path runs through an `sg13g2_a221oi_1` driving 116 fF with a 2.29 ns slew (`runs/route_8_paths.txt`).
+- Setup at slow has 15 ps of margin and `clk_group0`'s port skew in shift 5 ps (0.595 ns against 0.6 ns), so a small change of the flow or the tools can break either. The worst setup path runs through an `sg13g2_a221oi_1` driving 116 fF with a 2.29 ns slew (`runs/route_8_paths.txt`). With the two new steps, diodes-feed-8 has 38 ps of setup margin and 15 ps of skew margin. The skew stays thin because the ADC registers at group 0's ports sit near the late end of a group tree that spans 1.3 ns, and the balance aligns the test mux branches with the latest leaf, not the mean.
 - The clock tree reaches its latest leaf at 5.006 ns, against the 3.0 ns aim, because the balance pads the group roots for the test mux branches.
 - The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The 200 um centre gap carries them, but the RTL has no register there.
 - The placer puts the SPI and register flops near the core centre, not beside their pads as the plan first had it (`doc/plan.rst`).
@@ -75,7 +75,7 @@ Open:
 - `rtl` is not a full proof: 216 of its 26,107 compare points (in the correction engine's operand selection) rest on 20,000 random cycles.
 - The func IR figure simulates 64 of the 512 points of the sweep, and every power and drop figure of both IR reports rests on the typical Liberty only. The workload run starts every register at zero, so it does not show what a random start would do; the four-state check covers reset instead.
 - The cell count is 1.66 times the planned 31,000, mainly the correction engine's four 28x28 multipliers.
-- The stricter antenna deck of the flow notes flags one input of TR1 (probably `A_MEN`) at a ratio of 226.9, above the 220 that the notes accept, and two other nets at 201.3 and 203.2. The kit's deck and `check_antennas` pass them, because the SRAM's LEF has no antenna areas for the macro's own Metal2. A diode beside each SRAM input at the tree stage cures it: on trial diodes-8 (route-8's placement, commit d3827b8) the stricter deck's worst ratio fell to 203.2 on a standard-cell net and setup rose to +0.039 ns, but `clk_group0`'s shift port skew rose from 0.595 to 0.617 ns, over the 0.6 ns limit (`runs/diodes_trial.rst`). The step is therefore in the flow behind `SRAM_DIODES=1`, off by default, until the skew of the falling-edge register `_199974_` has margin.
+- The stricter antenna deck of the flow notes flags one input of TR1 (probably `A_MEN`) at a ratio of 226.9, above the 220 that the notes accept, and two other nets at 201.3 and 203.2. The kit's deck and `check_antennas` pass them, because the SRAM's LEF has no antenna areas for the macro's own Metal2. A diode beside each SRAM input at the tree stage cures it: on trial diodes-8 (route-8's placement, commit d3827b8) the stricter deck's worst ratio fell to 203.2 on a standard-cell net, but `clk_group0`'s shift port skew rose to 0.617 ns (`runs/diodes_trial.rst`). With the ADC test mux feed of cf2087f the skew is 0.585 ns (diodes-feed-8), so the step is now on by default, and it reaches the release with the next whole run.
 - The repair stage scales resistance as well as capacitance by 1.12 and 0.88, where `signoff` and the hand-off keep the nominal resistance.
 - `flow/scripts/route_eco.tcl` still holds its own copies of the procedures in `flow/scripts/eco_common.tcl`, which the touch-up stage uses.
 
