@@ -58,4 +58,6 @@ Decision
 
 The step cures the antenna class it was written for and costs no timing, but the next ``make signoff`` with it would fail ``clocks``. ee4b904 keeps it behind ``SRAM_DIODES``, off by default, so that ``make signoff`` stays as in release 1.0. ``_199974_`` is a falling-edge scan flop (``sg13g2_sdfrbpq_1``) at (1,349, 593) um, unmoved by the trial, clocked alone through the inverter ``_141485__36430``. The touch-up already moves the SPI tree's inverters up their branch for this kind of skew, and this inverter needs the same, or the register a leaf of its own. The step goes on once that skew has margin.
 
+The touch-up's ADC test mux feed of cf2087f took the skew to 0.585 ns on this database, and ae484a9 turned the step on by default (``runs/feed_trial.rst``).
+
 Not run on the trial: ``drc``, the kit's ``antenna.drc``, ``bench``, ``gatesim``, ``equiv``, ``rtl`` and the project's own checks. The trial is not a release.

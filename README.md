@@ -66,6 +66,7 @@ Closed:
 
 Open:
 
+- No whole `make signoff` has run the flow of main since release 1.0. The SRAM input diodes and the ADC test mux feed were checked on trials that reused route-8's placement and the diode trial's repaired database (`runs/feed_trial.rst`), and the next release needs that whole run.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the verdict is SIGNOFF OPEN and not SIGNOFF PASS.
 - Setup at slow has 15 ps of margin and `clk_group0`'s port skew in shift 5 ps (0.595 ns against 0.6 ns), so a small change of the flow or the tools can break either. The worst setup path runs through an `sg13g2_a221oi_1` driving 116 fF with a 2.29 ns slew (`runs/route_8_paths.txt`). With the two new steps, diodes-feed-8 has 38 ps of setup margin and 15 ps of skew margin. The skew stays thin because the ADC registers at group 0's ports sit near the late end of a group tree that spans 1.3 ns, and the balance aligns the test mux branches with the latest leaf, not the mean.
 - The clock tree reaches its latest leaf at 5.006 ns, against the 3.0 ns aim, because the balance pads the group roots for the test mux branches.
