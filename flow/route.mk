@@ -59,7 +59,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk $(F
   $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl route_touchup.tcl eco_common.tcl scan_hold_list.tcl \
     reserved_pads.tcl fastroute.tcl route_layers.tcl)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_3_route_eco \
-	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN)
+	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) ECO_COMMON_TCL=$(abspath $(FLOW_DIR)/scripts/eco_common.tcl)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_touchup.tcl) RUN_LOG_NAME_STEM=5_4_route_touchup \
 	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) TOUCHUP_SETUP_MARGIN=$(TOUCHUP_SETUP_MARGIN) \
 	  TOUCHUP_LONG_NET_BUFFER=$(TOUCHUP_LONG_NET_BUFFER) \

@@ -1,32 +1,34 @@
-# Procedures of the touch-up stage (route_touchup.tcl) on the routed
-# database. They follow the steps of the repair stage (route_eco.tcl), which
-# still holds its own copies of them.
+# Procedures of the repair stage (route_eco.tcl) and the touch-up stage
+# (route_touchup.tcl) on the routed database. Each stage names its files with
+# its own prefix.
+set ::eco_prefix 5_4
 
 # A child session runs from a script file, so that an error in it ends the
 # session with a non-zero status and stops this one.
 proc eco_run_session { name commands } {
-  set script $::env(OBJECTS_DIR)/5_4_$name.tcl
+  set script $::env(OBJECTS_DIR)/${::eco_prefix}_$name.tcl
   set file [open $script w]
   puts $file [join $commands \n]
   close $file
   exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
 }
 
-# OpenRCX in a child session on a written database, with the one model of the
-# rules file scaled for each corner as sign-off scales it.
+# OpenRCX in a child session on a written database. The rules file holds one
+# model, whose capacitance is scaled for each corner as sign-off scales it,
+# while resistance stays nominal.
 proc eco_extract { odb stage } {
   set commands [list "read_db $odb" \
     "define_process_corner -ext_model_index 0 X" \
     "extract_parasitics -ext_model_file $::env(RCX_RULES)"]
   foreach { corner factor } $::env(ECO_RC_FACTORS) {
-    set spef $::env(OBJECTS_DIR)/5_4_${stage}_$corner.spef
+    set spef $::env(OBJECTS_DIR)/${::eco_prefix}_${stage}_$corner.spef
     file delete $spef
-    lappend commands "adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor" \
+    lappend commands "adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor" \
       "write_spef $spef"
   }
   eco_run_session extract_$stage $commands
   foreach { corner factor } $::env(ECO_RC_FACTORS) {
-    set spef $::env(OBJECTS_DIR)/5_4_${stage}_$corner.spef
+    set spef $::env(OBJECTS_DIR)/${::eco_prefix}_${stage}_$corner.spef
     if { ![file exists $spef] || [file size $spef] == 0 } {
       utl::error FLW 952 "Extraction wrote no parasitics for corner $corner of $odb."
     }
@@ -49,7 +51,10 @@ proc eco_report_corners { stage } {
 
 # Each mode is timed in a session of its own, on the extracted parasitics of
 # the database, as sign-off times it.
-proc eco_report_modes { odb stage } {
+proc eco_report_modes { odb stage { title "" } } {
+  if { $title eq "" } {
+    set title [string totitle $stage]
+  }
   foreach sdc $::env(ECO_REPORT_SDCS) {
     set mode [file rootname [file tail $sdc]]
     set commands [list "source $::env(SCRIPTS_DIR)/load.tcl" \
@@ -59,10 +64,10 @@ proc eco_report_modes { odb stage } {
       "read_sdc $sdc" \
       "set_propagated_clock \[all_clocks\]"]
     foreach corner $::env(CORNERS) {
-      lappend commands "read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_${stage}_$corner.spef"
+      lappend commands "read_spef -corner $corner $::env(OBJECTS_DIR)/${::eco_prefix}_${stage}_$corner.spef"
     }
     lappend commands [list proc eco_report_corners [info args eco_report_corners] [info body eco_report_corners]] \
-      [list eco_report_corners "[string totitle $stage], $mode"]
+      [list eco_report_corners "$title, $mode"]
     eco_run_session timing_${stage}_$mode $commands
   }
 }
@@ -204,7 +209,7 @@ proc eco_route { stage } {
   append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   pin_access {*}$access_args
 
-  set drc_report $::env(REPORTS_DIR)/5_4_${stage}_drc.rpt
+  set drc_report $::env(REPORTS_DIR)/${::eco_prefix}_${stage}_drc.rpt
   set route_args [list -output_drc $drc_report -verbose 1]
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
@@ -223,7 +228,7 @@ proc eco_route { stage } {
     detailed_route {*}$route_args
     incr rounds
   }
-  set antenna_report $::env(REPORTS_DIR)/5_4_${stage}_antennas.log
+  set antenna_report $::env(REPORTS_DIR)/${::eco_prefix}_${stage}_antennas.log
   if { [check_antennas -report_file $antenna_report] } {
     set report [open $antenna_report]
     set stubborn [regexp -all -inline -line {^Net: (\S+)} [read $report]]
@@ -276,7 +281,7 @@ proc eco_route { stage } {
   # design_is_routed is not asked, since it counts those pad nets as unrouted:
   # on route-7 it stopped the touch-up with no violation and no net left.
   if { $markers > 0 || $antenna_nets > 0 || [llength $unrouted] > 0 } {
-    write_db $::env(RESULTS_DIR)/5_4_${stage}-failed.odb
+    write_db $::env(RESULTS_DIR)/${::eco_prefix}_${stage}-failed.odb
     utl::error FLW 956 "The $stage route left $markers routing violations, $antenna_nets antenna nets\
       or [llength $unrouted] unrouted nets."
   }
