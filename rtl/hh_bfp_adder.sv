@@ -8,6 +8,7 @@ module hh_bfp_adder (
     input  wire  [27:0] y_q,
     input  wire  [11:0] y_exponent,
     input  wire         subtract,
+    input  wire  [1:0]  stage_enable,     // operands valid at each stage's input
     output logic [29:0] sum_i,
     output logic [29:0] sum_q,
     output logic [11:0] sum_exponent,
@@ -80,13 +81,15 @@ module hh_bfp_adder (
     logic        stage_keep;
 
     always_ff @(posedge clk) begin
-        stage_large_i <= large_i;
-        stage_large_q <= large_q;
-        stage_small_i <= small_i;
-        stage_small_q <= small_q;
-        stage_shift <= shift;
-        stage_exponent <= exponent;
-        stage_keep <= keep;
+        if (stage_enable[0]) begin
+            stage_large_i <= large_i;
+            stage_large_q <= large_q;
+            stage_small_i <= small_i;
+            stage_small_q <= small_q;
+            stage_shift <= shift;
+            stage_exponent <= exponent;
+            stage_keep <= keep;
+        end
     end
 
     // STAGE 2
@@ -111,10 +114,12 @@ module hh_bfp_adder (
     );
 
     always_ff @(posedge clk) begin
-        sum_i <= total_i;
-        sum_q <= total_q;
-        sum_exponent <= stage_exponent;
-        sum_keep <= stage_keep;
+        if (stage_enable[1]) begin
+            sum_i <= total_i;
+            sum_q <= total_q;
+            sum_exponent <= stage_exponent;
+            sum_keep <= stage_keep;
+        end
     end
 
 endmodule

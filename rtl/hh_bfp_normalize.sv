@@ -5,6 +5,7 @@ module hh_bfp_normalize (
     input  wire  [56:0] in_q,
     input  wire  [13:0] in_exponent,
     input  wire         in_keep,          // pass the mantissas unshifted
+    input  wire  [1:0]  stage_enable,     // input valid at each stage
     output logic [27:0] out_i,
     output logic [27:0] out_q,
     output logic [11:0] out_exponent,
@@ -52,12 +53,14 @@ module hh_bfp_normalize (
     logic        stage1_zero;
 
     always_ff @(posedge clk) begin
-        stage1_i <= in_i;
-        stage1_q <= in_q;
-        stage1_found <= in_keep | found[6][0];
-        stage1_place <= in_keep ? 6'd26 : place[6][0];
-        stage1_exponent <= in_exponent;
-        stage1_zero <= (in_i == '0) & (in_q == '0);
+        if (stage_enable[0]) begin
+            stage1_i <= in_i;
+            stage1_q <= in_q;
+            stage1_found <= in_keep | found[6][0];
+            stage1_place <= in_keep ? 6'd26 : place[6][0];
+            stage1_exponent <= in_exponent;
+            stage1_zero <= (in_i == '0) & (in_q == '0);
+        end
     end
 
     // SHIFT
@@ -82,10 +85,12 @@ module hh_bfp_normalize (
     logic        stage2_zero;
 
     always_ff @(posedge clk) begin
-        stage2_i <= shifted_i;
-        stage2_q <= shifted_q;
-        stage2_exponent <= shifted_exponent;
-        stage2_zero <= stage1_zero;
+        if (stage_enable[1]) begin
+            stage2_i <= shifted_i;
+            stage2_q <= shifted_q;
+            stage2_exponent <= shifted_exponent;
+            stage2_zero <= stage1_zero;
+        end
     end
 
     // ROUND

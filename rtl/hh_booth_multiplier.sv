@@ -4,6 +4,7 @@ module hh_booth_multiplier (
     input  wire  [27:0]      multiplicand,
     input  wire  [27:0]      multiplier,
     input  wire              negate,
+    input  wire              enable,          // operands valid
     output logic [3:0][56:0] rows
 );
 
@@ -85,10 +86,12 @@ module hh_booth_multiplier (
 
     // STAGE 1
     always_ff @(posedge clk) begin
-        rows[0] <= level3[0] ^ level3[1] ^ level3[2];
-        rows[1] <= carry(level3[0], level3[1], level3[2]);
-        rows[2] <= level3[3];
-        rows[3] <= level3[4];
+        if (enable) begin
+            rows[0] <= level3[0] ^ level3[1] ^ level3[2];
+            rows[1] <= carry(level3[0], level3[1], level3[2]);
+            rows[2] <= level3[3];
+            rows[3] <= level3[4];
+        end
     end
 
 endmodule

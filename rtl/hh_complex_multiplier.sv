@@ -6,6 +6,7 @@ module hh_complex_multiplier (
     input  wire  [27:0] b_i,
     input  wire  [27:0] b_q,
     input  wire         conjugate,
+    input  wire  [2:0]  stage_enable,     // operands valid at each stage's input
     output logic [56:0] product_i,
     output logic [56:0] product_q
 );
@@ -23,6 +24,7 @@ module hh_complex_multiplier (
         .multiplicand(a_i),
         .multiplier(b_i),
         .negate(1'b0),
+        .enable(stage_enable[0]),
         .rows(rows_ii)
     );
 
@@ -31,6 +33,7 @@ module hh_complex_multiplier (
         .multiplicand(a_q),
         .multiplier(b_q),
         .negate(~conjugate),
+        .enable(stage_enable[0]),
         .rows(rows_qq)
     );
 
@@ -39,6 +42,7 @@ module hh_complex_multiplier (
         .multiplicand(a_i),
         .multiplier(b_q),
         .negate(conjugate),
+        .enable(stage_enable[0]),
         .rows(rows_iq)
     );
 
@@ -47,6 +51,7 @@ module hh_complex_multiplier (
         .multiplicand(a_q),
         .multiplier(b_i),
         .negate(1'b0),
+        .enable(stage_enable[0]),
         .rows(rows_qi)
     );
 
@@ -84,8 +89,10 @@ module hh_complex_multiplier (
     logic [1:0][56:0] pair_q;
 
     always_ff @(posedge clk) begin
-        pair_i <= reduce({rows_qq, rows_ii});
-        pair_q <= reduce({rows_qi, rows_iq});
+        if (stage_enable[1]) begin
+            pair_i <= reduce({rows_qq, rows_ii});
+            pair_q <= reduce({rows_qi, rows_iq});
+        end
     end
 
     // STAGE 3
@@ -105,8 +112,10 @@ module hh_complex_multiplier (
     );
 
     always_ff @(posedge clk) begin
-        product_i <= total_i;
-        product_q <= total_q;
+        if (stage_enable[2]) begin
+            product_i <= total_i;
+            product_q <= total_q;
+        end
     end
 
 endmodule

@@ -345,6 +345,23 @@ module hh_correct (
         end
     end
 
+    // Each operand select, the reciprocal's passes included, is one issue. The
+    // multiplier's stages are clocked only while an issue passes through them.
+    wire        issue;
+    logic [1:0] issue_stage;
+
+    assign issue = |control.a_select;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_stage <= '0;
+        end else if (engine_reset) begin
+            issue_stage <= '0;
+        end else begin
+            issue_stage <= {issue_stage[0], issue};
+        end
+    end
+
     logic [56:0] product_i;
     logic [56:0] product_q;
 
@@ -355,6 +372,7 @@ module hh_correct (
         .b_i(operand_b.i),
         .b_q(operand_b.q),
         .conjugate(control.conjugate),
+        .stage_enable({issue_stage, issue}),
         .product_i(product_i),
         .product_q(product_q)
     );
@@ -378,7 +396,15 @@ module hh_correct (
     end
 
     always_ff @(posedge clk) begin
-        multiply_exponent <= {multiply_exponent[1:0], 14'($signed(operand_a.exponent)) + 14'($signed(operand_b.exponent))};
+        if (issue) begin
+            multiply_exponent[0] <= 14'($signed(operand_a.exponent)) + 14'($signed(operand_b.exponent));
+        end
+        if (issue_stage[0]) begin
+            multiply_exponent[1] <= multiply_exponent[0];
+        end
+        if (issue_stage[1]) begin
+            multiply_exponent[2] <= multiply_exponent[1];
+        end
     end
 
     // ADD ISSUE
@@ -393,10 +419,12 @@ module hh_correct (
         endcase
     end
 
-    logic [29:0] sum_i;
-    logic [29:0] sum_q;
-    logic [11:0] sum_exponent;
-    logic        sum_keep;
+    logic [29:0]     sum_i;
+    logic [29:0]     sum_q;
+    logic [11:0]     sum_exponent;
+    logic            sum_keep;
+    logic [1:0]      add_valid;
+    logic [1:0][2:0] add_to;
 
     hh_bfp_adder u_adder (
         .clk(clk),
@@ -407,14 +435,12 @@ module hh_correct (
         .y_q(y1.q),
         .y_exponent(y1.exponent),
         .subtract(control.subtract),
+        .stage_enable({add_valid[0], control.add}),
         .sum_i(sum_i),
         .sum_q(sum_q),
         .sum_exponent(sum_exponent),
         .sum_keep(sum_keep)
     );
-
-    logic [1:0]      add_valid;
-    logic [1:0][2:0] add_to;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -459,6 +485,7 @@ module hh_correct (
         .in_q(take_product ? product_q : 57'($signed(sum_q))),
         .in_exponent(take_product ? multiply_exponent[2] : 14'($signed(sum_exponent))),
         .in_keep(~take_product & sum_keep),
+        .stage_enable({stage_valid[0], take_product | add_valid[1]}),
         .out_i(normal_i),
         .out_q(normal_q),
         .out_exponent(normal_exponent),

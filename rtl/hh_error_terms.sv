@@ -92,9 +92,18 @@ module hh_error_terms (
         .read_data(bank_data[383:320])
     );
 
-    // Captured every cycle with no logic ahead, because the slow-corner access leaves little of the period.
+    // Captured with no logic ahead, because the slow-corner access leaves little of the period. The row takes
+    // the macro outputs only in the cycle after a read, since they hold through idle and write cycles.
+    logic capture;
+
     always_ff @(posedge clk) begin
-        engine_terms <= bank_data;
+        capture <= engine_read | host_read;
+    end
+
+    always_ff @(posedge clk) begin
+        if (capture) begin
+            engine_terms <= bank_data;
+        end
     end
 
     // HOST READ RETURN

@@ -207,21 +207,19 @@ module hh_lane #(
     assign low_sum = {1'b0, low_front} + {1'b0, product[23:0]};
     assign high_sum = {high_front, carry} + {{17{product_high[6]}}, product_high, carry};
 
+    // The clear is written as part of the enable, so that synthesis puts the
+    // halves behind a clock gate and they hold between dwells unclocked.
     always_ff @(posedge clk) begin
-      if (path_clear) begin
-        low_back <= 24'd0;
-        low_front <= 24'd0;
-      end else if (path_low_enable) begin
-        low_back <= low_sum[23:0];
-        low_front <= low_back;
+      if (path_clear | path_low_enable) begin
+        low_back <= path_clear ? 24'd0 : low_sum[23:0];
+        low_front <= path_clear ? 24'd0 : low_back;
+      end
+      if (~path_clear & path_low_enable) begin
         carry <= low_sum[24];
       end
-      if (path_clear) begin
-        high_back <= 24'd0;
-        high_front <= 24'd0;
-      end else if (path_high_enable) begin
-        high_back <= high_sum[24:1];
-        high_front <= high_back;
+      if (path_clear | path_high_enable) begin
+        high_back <= path_clear ? 24'd0 : high_sum[24:1];
+        high_front <= path_clear ? 24'd0 : high_back;
       end
     end
 

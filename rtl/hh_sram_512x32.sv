@@ -11,14 +11,18 @@ module hh_sram_512x32 (
 
     // The macro stays idle in test modes, so its pin checks drop out of scan timing.
     wire memory_enable;
+    wire memory_read;
     assign memory_enable = enable & ~test_mode;
 
-    // A cycle without write_enable is a read, and a write leaves read_data unchanged.
+    // The read enable is held low in idle cycles, where the macro's clock then draws no internal power.
+    assign memory_read = memory_enable & ~write_enable;
+
+    // An enabled cycle without write_enable is a read, and a write leaves read_data unchanged.
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
         .A_CLK(clk),
         .A_MEN(memory_enable),
         .A_WEN(write_enable),
-        .A_REN(~write_enable),
+        .A_REN(memory_read),
         .A_ADDR(address),
         .A_DIN(write_data),
         .A_DLY(1'b1),

@@ -72,9 +72,13 @@ module hh_trace (
     logic        bank_stage;
     logic        bank_return;
 
+    // The macro outputs hold through idle and write cycles, so the capture
+    // row takes them only in the cycle after a read.
     always_ff @(posedge clk) begin
-        first_capture <= first_data;
-        second_capture <= second_data;
+        if (read_stage) begin
+            first_capture <= first_data;
+            second_capture <= second_data;
+        end
     end
 
     always_ff @(posedge clk) begin
