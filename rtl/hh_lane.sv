@@ -70,6 +70,7 @@ module hh_lane #(
     logic               path_clear;
     logic               path_low_enable;
     logic               path_high_enable;
+    logic [2:0]         path_take_delay;  // take one, two and three cycles ago
     logic signed [29:0] mixer_product;
     logic signed [15:0] mixed;
     logic signed [15:0] mixed_delay [3];
@@ -115,6 +116,7 @@ module hh_lane #(
         path_clear <= 1'b0;
         path_low_enable <= 1'b0;
         path_high_enable <= 1'b0;
+        path_take_delay <= '0;
       end else begin
         path_sum_enable <= sum_enable;
         path_sum_first <= sum_first;
@@ -123,6 +125,7 @@ module hh_lane #(
         path_clear <= dwell_start;
         path_low_enable <= low_enable;
         path_high_enable <= high_enable;
+        path_take_delay <= {path_take_delay[1:0], take};
       end
     end
 
@@ -192,11 +195,19 @@ module hh_lane #(
     assign window_low = mixed_delay[2] * $signed({1'b0, path_weight[7:0]});
     assign window_sum = window_high_reg + 24'($signed(window_low_reg[23:8]));
 
+    // Each stage is clocked only in the two cycles that carry a taken set's
+    // receivers towards the accumulators, which add in no other cycle.
     always_ff @(posedge clk) begin
-      window_high_reg <= window_high[23:0];
-      window_low_reg <= window_low[23:0];
-      product <= {window_sum[22:0], window_low_reg[7:0]};
-      product_high <= product[30:24];
+      if (path_take_delay[0] | path_take_delay[1]) begin
+        window_high_reg <= window_high[23:0];
+        window_low_reg <= window_low[23:0];
+      end
+      if (path_take_delay[1] | path_take_delay[2]) begin
+        product <= {window_sum[22:0], window_low_reg[7:0]};
+      end
+      if (path_low_enable) begin
+        product_high <= product[30:24];
+      end
     end
 
     // ACCUMULATORS
