@@ -4,13 +4,22 @@
 # rows came out later than buffers that legalization moves off a macro, so the
 # tree is built without obstruction avoidance. clock_balance.tcl pads the
 # branches afterwards, in place of the builder's dummy loads.
+# The builder's own choice was sg13g2_buf_16 everywhere, 1,759 of them on
+# route-8. A leaf drives 8 flops and about 40 um of wire, which buf_4 does
+# with a 60 ps edge at typ, at a quarter of buf_16's internal energy. The
+# branches keep buf_16, 400 um apart, which gave the shortest tree on the
+# tree trials (runs/tree_trials.rst).
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE ?= 400
+CTS_ROOT_BUF ?= sg13g2_buf_16
+CTS_TREE_BUF ?= sg13g2_buf_16
+CTS_SINK_BUF ?= sg13g2_buf_4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -root_buf $(CTS_ROOT_BUF) -buf_list $(CTS_TREE_BUF) -sink_clustering_buffer $(CTS_SINK_BUF) \
   -no_obstruction_aware -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 
@@ -42,10 +51,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
 
 # ROUTED DATABASE REPAIR
-# route_eco.tcl repairs func timing on extracted parasitics, scaled for each
-# corner as sign-off scales its extraction, and times every mode before and
-# after. Legalization frees the locked cells around a failing cell within each
-# radius in turn (um).
+# route_eco.tcl repairs func timing on extracted parasitics, whose capacitance
+# is scaled for each corner as sign-off scales its extraction (resistance
+# stays nominal), and times every mode before and after. Legalization frees
+# the locked cells around a failing cell within each radius in turn (um).
 export ECO_RC_FACTORS = slow 1.12 fast 0.88
 export ECO_REPORT_SDCS = $(addprefix $(PROJECT_DIR)/constraints/,func.sdc capture.sdc shift.sdc)
 export ECO_SETUP_MARGIN = 0.3

@@ -4,12 +4,13 @@
 # and pad each early branch with buffers at the highest point where the whole
 # branch is early. The core clock is timed in capture mode, where it reaches
 # every register. Its padding goes below the group muxes, so the shift offsets
-# keep their delay lines, and above the ADC and SPI test muxes, whose own trees
-# are balanced in func mode.
+# keep their delay lines. The ADC and SPI test mux branches are left out of
+# that balance and aligned on their mean arrival instead (align_test).
 
 namespace eval clock_balance {
   variable step 0.1
   variable inserted 0
+  variable added [dict create]
   variable latest
 }
 
@@ -64,8 +65,7 @@ proc clock_balance::is_register_clock { iterm } {
 }
 
 # Latest leaf arrival below a net. A leaf is a net that drives registers,
-# timed at its driver. The test mux inputs count as leaves at the latest
-# arrival of their own tree.
+# timed at its driver. The test mux inputs are not followed.
 proc clock_balance::measure { net } {
   variable latest
   set worst -1e9
@@ -78,9 +78,6 @@ proc clock_balance::measure { net } {
       set value [measure $next]
     } elseif { [is_register_clock $iterm] } {
       set value [arrival [driver $net]]
-    } elseif { [string match u_clock_reset.u_*_clock_mux.u_cell [[$iterm getInst] getName]]
-      && [[$iterm getMTerm] getName] eq "A1" } {
-      set value [measure_test_mux [$iterm getInst]]
     }
     set latest($iterm) $value
     set worst [expr { max($worst, $value) }]
@@ -89,19 +86,17 @@ proc clock_balance::measure { net } {
   return $worst
 }
 
-# The test mux passes its own domain's clock in func, so the tree below it is
-# timed there and shifted to the arrival at its test input.
-proc clock_balance::measure_test_mux { mux } {
-  set_case_analysis 0 [get_ports test_mode]
-  set below [expr { [measure [[$mux findITerm X] getNet]] - [arrival [$mux findITerm A0]] }]
-  set_case_analysis 1 [get_ports test_mode]
-  return [expr { $below + [arrival [$mux findITerm A1]] }]
-}
-
-proc clock_balance::add_buffer { master input_net location } {
+# New clock buffers are named by their purpose (balance, far, split, feed),
+# so that the tree's buffers can be counted by kind.
+proc clock_balance::add_buffer { master input_net location { kind balance } } {
   variable inserted
+  variable added
   set block [ord::get_db_block]
-  set name clock_balance_[incr inserted]
+  dict incr added $kind
+  if { $kind eq "balance" } {
+    incr inserted
+  }
+  set name clock_${kind}_[dict get $added $kind]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
@@ -134,7 +129,7 @@ proc clock_balance::split_fanout { net } {
     set group [lrange $loads $first [expr { $first + 7 }]]
     set x [expr { round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]) }]
     set y [expr { round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]) }]
-    set output_net [add_buffer $master $net [list $x $y]]
+    set output_net [add_buffer $master $net [list $x $y] split]
     foreach load $group {
       set iterm [lindex $load 2]
       $iterm disconnect
@@ -145,7 +140,8 @@ proc clock_balance::split_fanout { net } {
 }
 
 # Delays the children of a net so that each reaches the net's latest arrival
-# plus the extra shift. Children that need the same number of buffers share
+# plus the extra shift, overshooting by a quarter step at most, so that
+# repeated passes do not raise the latest leaf by rounding. Children that need the same number of buffers share
 # one tap of a buffer ladder placed at the driver.
 proc clock_balance::pad { net shift } {
   variable latest
@@ -154,7 +150,7 @@ proc clock_balance::pad { net shift } {
   set source_inst [$source getInst]
   set location [$source_inst getLocation]
   set driver_master [[$source_inst getMaster] getName]
-  set last_master [expr { [string match sg13g2_buf_* $driver_master] ? $driver_master : "sg13g2_buf_8" }]
+  set last_master [expr { $driver_master in {sg13g2_buf_2 sg13g2_buf_4} ? $driver_master : "sg13g2_buf_8" }]
 
   set taps {}
   set depth 0
@@ -162,7 +158,7 @@ proc clock_balance::pad { net shift } {
     if { ![$iterm isInputSignal] || ![info exists latest($iterm)] || $latest($iterm) < -1e8 } {
       continue
     }
-    set buffers [expr { round(($shift + $latest($net) - $latest($iterm)) / $step) }]
+    set buffers [expr { int(floor(($shift + $latest($net) - $latest($iterm)) / $step + 0.25)) }]
     if { $buffers > 0 } {
       dict lappend taps $buffers $iterm
       set depth [expr { max($depth, $buffers) }]
@@ -209,4 +205,126 @@ proc clock_balance::run { roots test_mode } {
   }
   set_case_analysis 0 [get_ports test_mode]
   return $target
+}
+
+# Register clock pins below a net, through buffers, inverters, clock gates and
+# the test muxes, each listed under the domain whose test mux it passes.
+proc clock_balance::collect_sinks { net domain } {
+  variable sinks
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    set below $domain
+    if { [regexp {^u_clock_reset\.u_(adc|spi)_clock_mux\.u_cell$} [$inst getName] all test_domain] } {
+      if { $pin ne "A1" } {
+        continue
+      }
+      set below $test_domain
+      set next [[$inst findITerm X] getNet]
+    } elseif { [is_register_clock $iterm] } {
+      dict lappend sinks $domain "[$inst getName]/CLK"
+      continue
+    } else {
+      set next [next_net $iterm]
+      if { [string match sg13g2_inv_* $master] } {
+        set below ${domain}_falling
+      }
+    }
+    if { $next ne "" && $next ne "NULL" } {
+      collect_sinks $next $below
+    }
+  }
+}
+
+# Earliest, mean and latest register clock arrival of each group and test
+# domain in capture mode, and the clock buffers by kind and size.
+proc clock_balance::report { title } {
+  variable sinks
+  set sinks [dict create]
+  set block [ord::get_db_block]
+  set_case_analysis 1 [get_ports test_mode]
+  foreach group {0 1 2} {
+    set mux [$block findInst u_clock_reset.u_group_mux$group.u_cell]
+    collect_sinks [[$mux findITerm X] getNet] group$group
+  }
+  dict for { domain pins } $sinks {
+    set values [lsort -real [lmap pin $pins { get_property [sta::find_pin $pin] arrival_max_rise }]]
+    set count [llength $values]
+    puts [format "%s, tree %s: %d registers, earliest %.3f ns, mean %.3f ns, latest %.3f ns" $title \
+      $domain $count [lindex $values 0] [expr { [tcl::mathop::+ {*}$values] / $count }] [lindex $values end]]
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  set kinds [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm X]
+    if { ![string match sg13g2_buf_* $master] || [$output getNet] eq "NULL"
+      || [[$output getNet] getSigType] ne "CLOCK" } {
+      continue
+    }
+    set kind tree
+    regexp {^clock_([a-z]+)_[0-9]+$} [$inst getName] all kind
+    dict incr kinds "$kind $master"
+  }
+  foreach key [lsort [dict keys $kinds]] {
+    puts "$title, clock buffers: $key [dict get $kinds $key]"
+  }
+}
+
+# A buf_16 beside a clock driver takes over every load of its net.
+proc clock_balance::feed { net location } {
+  set loads [lmap iterm [$net getITerms] { if { ![$iterm isInputSignal] } continue; set iterm }]
+  set output [add_buffer sg13g2_buf_16 $net $location feed]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+# Mean register clock arrival of each domain below a group mux, in capture mode.
+proc clock_balance::domain_means { group } {
+  variable sinks
+  set sinks [dict create]
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clock_reset.u_group_mux$group.u_cell]
+  set_case_analysis 1 [get_ports test_mode]
+  collect_sinks [[$mux findITerm X] getNet] own
+  set means [dict create]
+  dict for { domain pins } $sinks {
+    set values [lmap pin $pins { get_property [sta::find_pin $pin] arrival_max_rise }]
+    dict set means $domain [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  return $means
+}
+
+# Pads the earlier of a group's own tree and its test mux branch so that the
+# mean register arrivals of both agree within half a step. The buffers go in
+# front of the branch's feed buffer, beside the group mux. A group that is
+# padded here pulls the other groups with it in the next balance pass.
+proc clock_balance::align_test { domain group group_feed test_feed } {
+  variable step
+  set means [domain_means $group]
+  set own [dict get $means own]
+  set test [dict get $means $domain]
+  set count [expr { round(abs($own - $test) / $step) }]
+  set side none
+  if { $count > 0 } {
+    set feed [expr { $test < $own ? $test_feed : $group_feed }]
+    set side [expr { $test < $own ? $domain : "group $group" }]
+    set input [$feed findITerm A]
+    set net [$input getNet]
+    for { set level 0 } { $level < $count } { incr level } {
+      set net [add_buffer sg13g2_buf_4 $net [$feed getLocation]]
+    }
+    $input disconnect
+    $input connect $net
+  }
+  puts [format "Test branch %s: mean %.3f ns, group %d mean %.3f ns, %d buffers on the %s side" $domain $test \
+    $group $own $count $side]
 }

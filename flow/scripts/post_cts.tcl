@@ -65,7 +65,7 @@ foreach net $clock_nets {
       set sum_y [expr { $sum_y + [lindex $load 1] }]
     }
     set location [list [expr { $sum_x / [llength $cluster] }] [expr { $sum_y / [llength $cluster] }]]
-    set output [clock_balance::add_buffer sg13g2_buf_8 $net $location]
+    set output [clock_balance::add_buffer sg13g2_buf_8 $net $location far]
     foreach load $cluster {
       set iterm [lindex $load 2]
       $iterm disconnect
@@ -91,52 +91,80 @@ foreach group {1 2} {
     set fraction [expr { double($stage) / ($stages + 1) }]
     set location [list [expr { round($source_x + $fraction * ($mux_x - $source_x)) }] \
       [expr { round($source_y + $fraction * ($mux_y - $source_y)) }]]
-    set net [clock_balance::add_buffer sg13g2_buf_8 $net $location]
+    set net [clock_balance::add_buffer sg13g2_buf_8 $net $location delay]
     $mux_input disconnect
     $mux_input connect $net
   }
   puts "Group $group delayed clock: [ord::dbu_to_microns $length] um to its mux, $stages buffers"
 }
 
+# CLOCK FEEDS
+# The clk pad drives about 1 mm of wire to the cluster, and each group mux
+# (sg13g2_mux2_1) the wire to the root of its group's tree. A buf_16 at the
+# core edge beside the pad, and one beside each group mux, drive them instead.
+set pad_output [[$block findInst u_pad_clk.u_cell] findITerm p2c]
+lassign [$pad_output getAvgXY] found pad_x pad_y
+set core [$block getCoreArea]
+set feed_x [expr { min(max($pad_x, [$core xMin]), [$core xMax]) }]
+set feed_y [expr { min(max($pad_y, [$core yMin]), [$core yMax]) }]
+clock_balance::feed [$pad_output getNet] [list $feed_x $feed_y]
+foreach group {0 1 2} {
+  set mux [$block findInst u_clock_reset.u_group_mux$group.u_cell]
+  set output [clock_balance::feed [[$mux findITerm X] getNet] [$mux getLocation]]
+  set ::group_feed($group) [[$output getFirstOutput] getInst]
+}
+
 # TEST MUX INPUTS
 # In test modes the ADC and SPI domains take group 0 and group 2 through their
-# test muxes and their own trees. Those inputs sit at the root of their group,
-# so that the balance below can pad them to the leaves, rather than pad every
-# other leaf to meet them.
+# test muxes and their own trees. Each test input gets a buf_16 of its own on
+# the group mux output, 800 um from the ADC test mux, so that the balance can
+# pad either side apart from the other. The test mux (sg13g2_mux2_1) drove its
+# tree's first wire with a 0.85 ns edge on trial T3, so its output gets a
+# buf_16 as well.
 foreach { domain group } {adc 0 spi 2} {
-  set root [[[$block findInst u_clock_reset.u_group_mux$group.u_cell] findITerm X] getNet]
-  set test_input [[$block findInst u_clock_reset.u_${domain}_clock_mux.u_cell] findITerm A1]
+  set mux [$block findInst u_clock_reset.u_group_mux$group.u_cell]
+  set root [[$mux findITerm X] getNet]
+  set test_mux [$block findInst u_clock_reset.u_${domain}_clock_mux.u_cell]
+  set test_input [$test_mux findITerm A1]
+  set output [clock_balance::add_buffer sg13g2_buf_16 $root [$mux getLocation] testfeed]
   $test_input disconnect
-  $test_input connect $root
+  $test_input connect $output
+  set ::test_feed($domain) [[$output getFirstOutput] getInst]
+  clock_balance::feed [[$test_mux findITerm X] getNet] [$test_mux getLocation]
 }
+
+clock_balance::report "Tree before balance"
 
 # CLOCK BALANCE
 # Each pass pads against the latest leaf of the pass before, and the new
-# buffers are legalized before the next pass times them. The ADC and SPI trees
-# are balanced first, since the core clock reaches them in capture mode.
+# buffers are legalized before the next pass times them. The groups are
+# balanced on their latest leaves, and each test mux branch on its mean
+# against its group's mean, which is what the port skew of the shift mode
+# counts from. The ADC and SPI trees are not balanced inside: on trial T8 the
+# ADC tree's far pointer registers set its latest leaf, and padding the rest
+# of that tree up to them took 1.4 ns and every group with it. Their own
+# paths run at 50 and 25 MHz in func, and hold is repaired below.
 set group_roots {}
 foreach group {0 1 2} {
   set mux [$block findInst u_clock_reset.u_group_mux$group.u_cell]
   lappend group_roots [[$mux findITerm X] getNet]
 }
-set test_roots {}
-foreach domain {adc spi} {
-  set mux [$block findInst u_clock_reset.u_${domain}_clock_mux.u_cell]
-  lappend test_roots [[$mux findITerm X] getNet]
-}
 set clock_balance::step 0.16
-proc balance_pass { test_roots group_roots } {
-  foreach root $test_roots {
-    clock_balance::run [list $root] 0
-  }
+proc balance_pass { group_roots } {
+  global group_feed test_feed
+  clock_balance::run $group_roots 1
+  detailed_placement
+  estimate_parasitics -placement
+  clock_balance::align_test adc 0 $group_feed(0) $test_feed(adc)
+  clock_balance::align_test spi 2 $group_feed(2) $test_feed(spi)
   set target [clock_balance::run $group_roots 1]
   detailed_placement
   estimate_parasitics -placement
   puts [format "Clock balance: latest leaf %.3f ns, %d buffers" $target $clock_balance::inserted]
 }
 
-balance_pass $test_roots $group_roots
-balance_pass $test_roots $group_roots
+balance_pass $group_roots
+balance_pass $group_roots
 
 # SRAM CLOCK PINS
 # Each SRAM goes onto a tree net 0.4 to 1.0 ns ahead of the registers that
@@ -254,8 +282,8 @@ foreach inst [$block getInsts] {
 }
 set_case_analysis 0 [get_ports test_mode]
 
-balance_pass $test_roots $group_roots
-balance_pass $test_roots $group_roots
+balance_pass $group_roots
+balance_pass $group_roots
 
 # TIMING REPAIR
 # The func constraints are read again on the finished tree, so that port
@@ -335,6 +363,7 @@ global_connect
 estimate_parasitics -placement
 
 # SUMMARY
+clock_balance::report "Tree after repair"
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0

@@ -3,13 +3,12 @@
 # stage repairs again on the extraction of the final wires, removes the wires
 # of only the nets that it changes and routes them among the kept wires, then
 # fills and extracts. Ahead of the repair it buffers the routed nets over the
-# slew or capacitance limit, moves the SPI tree's inverters up their branch
-# and gives the ADC test mux input a buffer of its own. A second round does
-# the same on the first round's extraction, because a net that the first
-# round changes can come back on a detour: on route-7's database one round
-# left an a221oi_1 with 118 fF of new wire and func setup at -0.093 ns. The
-# last round's database becomes 5_4_touchup.odb, and every mode is timed on
-# it.
+# slew or capacitance limit and moves the SPI tree's inverters up their
+# branch. A second round does the same on the first round's extraction,
+# because a net that the first round changes can come back on a detour: on
+# route-7's database one round left an a221oi_1 with 118 fF of new wire and
+# func setup at -0.093 ns. The last round's database becomes
+# 5_4_touchup.odb, and every mode is timed on it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_COMMON_TCL)
 file delete $::env(RESULTS_DIR)/5_4_touchup.odb
@@ -152,42 +151,6 @@ proc touchup_round { round spef_prefix } {
     }
   }
   puts "Touch-up SPI tree: [dict size $rewired_nets] clock nets rewired"
-
-  # ADC TEST MUX INPUT
-  # In the test modes the ADC tree hangs below group 0's clock through the
-  # ADC test mux, which sits beside the ADC clock pad, 800 um from the clock
-  # cluster. The balance buffer that drove this wire also drove the group's
-  # own tree, so in shift the ADC registers at the ports came 0.40 to 0.62 ns
-  # after the mean of the group (diodes-8, limit 0.6 ns). The mux's test input
-  # is fed instead by a buffer of its own at the group mux output.
-  set adc_mux [$block findInst u_clock_reset.u_adc_clock_mux.u_cell]
-  set test_input [$adc_mux findITerm A1]
-  set feed_net [$test_input getNet]
-  set source_net $feed_net
-  while { 1 } {
-    set source [[$source_net getFirstOutput] getInst]
-    if { [string match u_clock_reset.u_group_mux*.u_cell [$source getName]] } {
-      break
-    }
-    if { ![string match sg13g2_buf_* [[$source getMaster] getName]] } {
-      utl::error FLW 960 "The ADC test mux input is not fed through buffers from a group mux ([$source getName])."
-    }
-    set source_net [[$source findITerm A] getNet]
-  }
-  set feed_driver [[$feed_net getFirstOutput] getInst]
-  if { $feed_net ne $source_net && [[$feed_driver findITerm A] getNet] ne $source_net } {
-    set feed [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] touchup_adc_mux_feed]
-    $feed setLocation {*}[$source getLocation]
-    $feed setPlacementStatus PLACED
-    set feed_out [odb::dbNet_create $block touchup_adc_mux_feed_out]
-    $feed_out setSigType CLOCK
-    [$feed findITerm A] connect $source_net
-    [$feed findITerm X] connect $feed_out
-    $test_input disconnect
-    $test_input connect $feed_out
-    dict set rewired_nets [$feed_net getName] $feed_net
-    puts "Touch-up: ADC test mux input moved from [$feed_net getName] to a buffer on [$source_net getName]"
-  }
 
   est::set_parasitics_src placement
   rename design_is_routed design_is_routed_checked
