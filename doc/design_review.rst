@@ -170,3 +170,38 @@ These faults were found while the RTL and the testbench were written. Each chang
      - medium
      - The SRAM clock net is chosen against the capture row's own clock, from every group's tree, with drivers outside the pin's channel counted at five times their vertical distance.
      - Clock tree trials 4 and 5 (``runs/closure_1.rst``), and setup of every path, the SRAM reads included, met on ``route-8`` (``runs/route_8.rst``).
+
+Power changes of release 1.1
+----------------------------
+
+The RTL changes for power (``doc/plan.rst``, *Power*) were given to reviewers who had no part in them, with only the interface specification, the plan and the change. They followed every register whose update became conditional to each place its value is read, cycle by cycle, and could show no case in which the pins or the registers differ. The rows below list what each review worked through and the points it left to be settled elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Case worked through
+     - Severity
+     - Outcome
+     - Covered by
+   * - P1
+     - Capture rows of the error-term and trace SRAMs loaded only in the cycle after a read: a host read meeting an engine read, a host read of terms 6 and 7, a host write, reads right after reset, test mode. The SRAM read enable held low in idle cycles, checked against the kit's model of the macro.
+     - none shown
+     - No change. The review asked whether synthesis puts logic between the macro pin and the capture flop; the synthesized netlist of 8d0ee5e shows all 512 capture flops taking ``A_DOUT`` directly, behind clock gates.
+     - Bench (12 runs), ``equiv`` and ``rtl`` on the final netlist.
+   * - P2
+     - Multiplier, adder and normalizer stages clocked only while an operation passes: back-to-back issues at steps 0 to 2 and 11 to 13, the reciprocal's passes at steps 36, 39 and 42, engine reset in mid-correction, the first cycles after reset.
+     - none shown
+     - No change. The review could not read ``hh_reciprocal``; it reads the product only through the pass operands and at ``take_estimate`` and ``take_result``, which fall three cycles after their issues. Every inserted clock gate has its test enable on ``scan_en`` (132 of 132 in the netlist of 8d0ee5e).
+     - Bench, scan shift simulation on the final netlist.
+   * - P3
+     - Lane dwell accumulators with the clear folded into the enable: every combination of clear, low enable and high enable.
+     - none shown
+     - No change.
+     - Bench (test=lanes, test=workload).
+   * - P4
+     - Lane window stages loaded only in the two cycles that carry a taken set: LANES=2 and LANES=4, back-to-back takes, a take in the cycle of ``dwell_start``, the last set of a dwell, dwell abort and engine reset in mid-dwell.
+     - none shown
+     - No change. The review notes that the enables are high on nearly every cycle of a dwell, so the change saves power outside dwells only and does not lower the peak window that sizes the grid.
+     - Bench, func IR at the peak window.

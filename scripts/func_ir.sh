@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 database=$(realpath -m "$1")
 parasitics=$(realpath -m "$2")
 work=$(realpath -m "$3")
-points=${FUNC_IR_POINTS:-64}
+points=${FUNC_IR_POINTS:-512}
 seed=${SEED:-1}
 if [ "$4" = --vcd ]; then
   vcd=$(realpath -m "${5:-}")
@@ -57,11 +57,11 @@ for file in "$database" "$parasitics" "$root/design.json" "$root/tests/ir/hh_fun
 done
 
 # WORKLOAD SIMULATION
-# The whole workload takes about 3.5 ms, too long to trace at gate level, so
-# the sweep is cut to the first points of the workload's own case set. Each
-# exchange runs as in the full sweep, at the shortest dwell with every lane
-# and the correction busy. The bench reads its cases from tests/cases below
-# its working folder, so it runs from a folder of its own.
+# The whole sweep of the workload's 512 points is traced, every exchange at
+# the shortest dwell with every lane and the correction busy. FUNC_IR_POINTS
+# cuts it to its first points for a quick look. The bench reads its cases
+# from tests/cases below its working folder, so it runs from a folder of its
+# own.
 if [ -n "${netlist:-}" ]; then
   rm -rf "$work/bench" "$vcd"
   python3 "$root/tests/ir/func_cases.py" "$work/bench/tests/cases" --points "$points" > "$work/cases.log" 2>&1 \
@@ -98,9 +98,9 @@ print(design["clocks"][0]["period_ns"], " ".join(design["bench"]["files"]))' "$r
   # random value, and the memories hold random words. The four-state check
   # covers the reset.
   run=("$work/obj/func_activity" +verilator+seed+"$seed" +verilator+rand+reset+0 +test=workload +period_ns="$period")
-  (cd "$work/bench" && timeout 3600 "${run[@]}") > "$work/workload.log" 2>&1 &
+  (cd "$work/bench" && timeout 14400 "${run[@]}") > "$work/workload.log" 2>&1 &
   untraced=$!
-  (cd "$work/bench" && timeout 3600 "${run[@]}" +vcd="$vcd") > "$work/traced.log" 2>&1
+  (cd "$work/bench" && timeout 14400 "${run[@]}" +vcd="$vcd") > "$work/traced.log" 2>&1
   traced_status=$?
   wait "$untraced"
   status=$?

@@ -59,7 +59,7 @@ export IR_LIBS="${libs[*]}" IR_ODB=$database IR_SPEF=$parasitics IR_SDC=$sdc IR_
 
 # WINDOWS
 rm -rf "$work/windows" "$work"/ratings* "$work/grid.log" "$work"/V*.vsrc "$work"/V*.voltage.csv
-timeout 3600 python3 "$here/ir_windows.py" "$dump" "$work/windows" --scope "$scope" --top hammerhead \
+timeout 14400 python3 "$here/ir_windows.py" "$dump" "$work/windows" --scope "$scope" --top hammerhead \
   --gate "$gate" --cycles "$cycles" $ends_low > "$work/windows.log" 2> "$work/windows.err" \
   || fail "the dump could not be cut into windows of $cycles cycles, $(tail -n 1 "$work/windows.err")"
 
@@ -69,7 +69,7 @@ awk -v jobs="$jobs" -v folder="$work/windows" -v lists="$work/ratings" \
   '{ print folder "/" $1 > (lists "." (NR - 1) % jobs ".list") }' "$work/windows.log"
 pids=()
 for list in "$work"/ratings.*.list; do
-  IR_WINDOW_LIST=$list timeout 3600 openroad -exit -no_splash -threads 1 "$here/ir_power.tcl" \
+  IR_WINDOW_LIST=$list timeout 14400 openroad -exit -no_splash -threads 1 "$here/ir_power.tcl" \
     > "${list%.list}.log" 2>&1 &
   pids+=($!)
 done
