@@ -24,11 +24,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# TRANSITIONS
-# Edges inside the core stay within 1.263 ns, the last transition point of the kit's delay and constraint
-# tables below their 2.507 ns edge, so that no arc is timed in that last, coarse interval.
-set_max_transition 1.263 [current_design]
-
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]

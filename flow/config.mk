@@ -14,6 +14,7 @@ else
 endif
 export VERILOG_FILES ?= $(RTL_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export CORE_LIMITS_SDC = $(PROJECT_DIR)/constraints/core_limits.sdc
 export PLATFORM_TCL = $(FLOW_DIR)/scripts/strict_sdc.tcl
 
 # SRAMS

@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(BUILD_PATH)/objects
 
 SYNTH_INPUTS = $(wildcard rtl/*.sv design.json) $(VERILOG_FILES) \
-  $(FLOW_DIR)/config.mk constraints/func.sdc $(FLOW_DIR)/scripts/strict_sdc.tcl \
+  $(FLOW_DIR)/config.mk constraints/func.sdc constraints/core_limits.sdc $(FLOW_DIR)/scripts/strict_sdc.tcl \
   $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/core_side.tcl signoff/lib/bondpad_70x70.lib
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/scripts/,floorplan.tcl tracks.tcl fastroute.tcl \
   scan_replace.tcl tapcell.tcl pdn.tcl pad_straps.tcl)

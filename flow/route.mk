@@ -1,4 +1,4 @@
-CTS_INPUTS = $(FLOW_DIR)/config_route.mk $(addprefix constraints/,func.sdc capture.sdc shift.sdc) \
+CTS_INPUTS = $(FLOW_DIR)/config_route.mk $(addprefix constraints/,func.sdc capture.sdc shift.sdc core_limits.sdc) \
   $(addprefix $(FLOW_DIR)/scripts/,pre_cts.tcl clock_balance.tcl post_cts.tcl mode_repair.tcl)
 GRT_INPUTS = $(addprefix $(FLOW_DIR)/scripts/,fastroute.tcl global_route.tcl route_layers.tcl post_global_route.tcl)
 KLAYOUT_PDK = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

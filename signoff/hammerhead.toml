@@ -76,11 +76,6 @@ output_ns = [8.0, 8.0]
 name = ["u_pad_spi_miso.u_cell/pad", "u_pad_sweep_step.u_cell/pad", "u_pad_sweep_dir.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_scan_out_*.u_cell/pad"]
 reason = "output pads drive the 5 pF board load, within the range of their delay tables"
 
-# The bond pad of an output pad carries the same board edge, which the core's transition limit in the SDC is not for.
-[[timing.macro_pin]]
-name = ["u_pad_spi_miso.u_bond/pad", "u_pad_sweep_step.u_bond/pad", "u_pad_sweep_dir.u_bond/pad", "u_pad_irq.u_bond/pad", "u_pad_scan_out_*.u_bond/pad"]
-reason = "bond pads of the output pads carry the 5 pF board load"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
