@@ -310,6 +310,11 @@ Timing budgets
 
 A logic stage at slow has (9.708 - 0.3 - 0.35) / 1.05 - 0.36 = 8.27 ns for logic and wire, after 0.3 ns uncertainty, the 0.35 ns setup of ``sg13g2_sdfrbp_1``, 5% OCV and its 0.36 ns clock-to-output. The scan flop costs 0.15 ns of setup over the plain flop.
 
+Transitions
+~~~~~~~~~~~
+
+The kit's delay tables take input transitions at 0.019, 0.097, 0.174, 0.329, 0.641, 1.263 and 2.507 ns, and its setup tables at 0.019, 0.516, 1.263 and 2.507 ns. Above 1.263 ns every arc is read in one interval of 1.24 ns up to the tables' edge, where the delays are least exact, and a gate driving such an edge is itself slow: on route-8 the worst setup path ran through an ``sg13g2_a221oi_1`` driving 116 fF with a 2.29 ns edge. We therefore hold every edge inside the core to 1.263 ns, 13% of the 9.708 ns period (``constraints/core_limits.sdc``). The flow reads that file after every mode SDC, so each repair step works to it, with the flow's 25% slew margin on top (0.95 ns). The sign-off modes keep the Liberty limits, since ``signoff`` would hold every pin to an SDC limit, and the bond pads of the output pads carry the board's 5 pF edge (5.4 ns at slow), which it does not take as listed pad pins.
+
 SRAM read
 ~~~~~~~~~
 
@@ -399,6 +404,27 @@ reserve                                             10 cycles
 =================================================== =========
 
 The correction's longest dependency chain is seven multiplies, three adds or subtracts and one reciprocal (steps 1, 4, 6, 7, 8, 9, 11, 12, 13, 15 and 16 under *Correction* in the interface specification). A multiply takes 6 cycles (three multiplier stages, normalize and write-back), an add or subtract 5, and the reciprocal 24 including its two multiplies, so the chain takes 81 cycles. The other multiplies start in the gaps of the chain.
+
+Power
+-----
+
+Release 1.0.1 draws 51.08 mW on the bench's workload run (``signoff`` power, typical Liberty). Its split by kind, unit and part of the clock network is in ``runs/power_route8.rst``: the clock network takes 24.6 mW, of which 11.2 mW is 1,213 leaf buffers that the tree builder made ``sg13g2_buf_16``, and a third of the sequential power goes to registers that are clocked on every cycle while they hold. The changes below follow those tables. Each saving is estimated from route-8's per-instance power, scaled by the share of cycles on which the registers are still clocked or by the ratio of the cells' internal energy, and is an estimate until a whole run measures it.
+
+========================================================= ==================================================== =========
+Change                                                    Basis in route-8's tables                            Saving
+========================================================= ==================================================== =========
+leaf buffers ``sg13g2_buf_4`` in place of ``buf_16``      8.19 mW internal power of the leaves, times 0.745     6.1 mW
+balance to the groups' latest leaf, test branches by mean 4.40 mW in 481 balance buffers, 171 on trial T9       2.8 mW
+capture rows of the 8 SRAM reads clocked after a read     2.10 mW in 512 flops and 1.47 mW in their 73 leaves   3.6 mW
+engine stages clocked while an issue passes               10.0 mW in 1,421 flops and 185 leaves, 2.9% left      9.7 mW
+lane accumulators behind a clock gate                     2.29 mW in 388 flops and 30 leaves, 11.4% left        2.0 mW
+lane window stages loaded for taken sets                  2.62 mW in 340 flops and 33 leaves, 11.4% left        2.3 mW
+SRAM read enable low in idle cycles                       0.436 pJ a cycle in each of 9 macros, 99.7% idle      0.4 mW
+========================================================= ==================================================== =========
+
+The savings overlap where a leaf buffer both shrinks and sits behind a new clock gate (321 leaves, about 1.6 mW), so together they come to about 25 mW, and the chip to about 26 mW against the target of 45.97 mW. The engine's stages are clocked on 16 issues of every correction, 2.9% of the workload's cycles. The lane changes save power outside the dwell only, so the peak window that sizes the grid falls less than the average. The transition limit of 1.263 ns and the new hold buffers add cells, which the estimate leaves out.
+
+Every RTL change keeps the specification's function: the registers load in every cycle in which a later stage reads them, and only there, and the SRAMs see the same reads and writes. The locked bench passes unchanged, and the review is in ``doc/design_review.rst`` (P1 to P4). The lane mixer and its delay line (256 flops, changing on 46% of the cycles) are left as they are, because the block sums take the mixer output whenever a set arrives and the delay line reaches the window stage before the take is decided.
 
 Estimates
 ---------
