@@ -84,3 +84,14 @@ No. Draw    Change                                                       Why no 
 === ======= ============================================================ ================================================================
 
 Not checked here: gate-level simulation (gatesim), which needs the final netlist. The bench watches pins only, so it runs unchanged on the netlists; its RTL runs from all-ones and random starts (``+verilator+rand+reset+1`` and ``+2``) pass.
+
+After the power changes
+-----------------------
+
+``signoff run --only lock,design,bench,coverage,mutants -j 3`` on f89de91 (the RTL of the power changes, with the bench of 113ceb5, which the lock now holds) passed::
+
+    PASS  bench        12 of 12 items passed, 146 s
+    PASS  coverage     3 of 3 items passed, 155 s
+    PASS  mutants      4 of 4 items passed, 518 s
+
+The draw moves with the edited expressions. It now catches 26 of 30 in all and 18 of 20 in control, with 100% of lines and 99.07% of branches covered. The survivors are the ones above under new numbers: 12, 17 (18 above), 21 and 27 in all, and 90 and 103 (102 above) in control. No. 109 is no longer drawn. The new enables drew no mutant that survived.
