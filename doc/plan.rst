@@ -60,9 +60,11 @@ The three clocks are mutually asynchronous. Every crossing goes through a FIFO w
 
 The three group muxes and both delay lines form one cluster, placed and fixed before global placement (``flow/scripts/place_regions.tcl``). It sits in channel 2 on the centre gap, the point nearest the core centre that the ``clk`` pad reaches through the gap between the trace macros without crossing a macro. The mux row is flanked by the two lines, each ending beside the mux it feeds, and the second line runs back along its row so that it starts where the first ends. The tree builder sees the clock pad net end at the cluster and builds each group's tree below its mux. The ADC and SPI test muxes are not in the cluster. After global placement each goes to the middle of its own registers (``flow/scripts/post_global_place.tcl``), so that in ``func`` the ADC clock runs from its west pad to the capture flops without a detour through the centre, and in the test modes the group clock reaches the test mux as one more branch of its tree.
 
-The tree builder clusters sinks by fanout, so sinks scattered over the core (the ADC pointer registers and the reset synchronizers among them) shared leaves whose registers lay up to 1.15 mm from the leaf buffer. After the build, every register more than 200 um from its leaf buffer gets a buffer of its own cluster (150 um across at most), and the balance passes (``flow/scripts/clock_balance.tcl``) then pad every early branch up to the latest leaf. On route-7 and route-8 the step added 49 buffers, and the latest leaf came to 5.006 ns at slow with 481 balance buffers, against 5.307 ns and 394 on route-6. The better balance cut the hold buffers after the tree from 658 to 242. The SPI output register takes the falling edge through an inverter, which the tree builder hangs on a leaf. In shift, where the SPI tree hangs below group 2's clock, that register came out 0.641 ns after the mean of the group's port registers (route-7, against 0.6 ns). The touch-up after routing feeds the inverter from the first buffer below the SPI clock mux instead, two buffer levels earlier, and route-8 reads 0.427 ns.
+The tree builder takes ``sg13g2_buf_16`` for the branches, 400 um apart, and ``sg13g2_buf_4`` for the leaves, each of which drives 8 flops and about 40 um of wire with a 60 ps edge at typ. Left to itself it made all 1,759 buffers of route-8 ``buf_16``, and the leaves alone drew 11.2 mW (``runs/power_route8.rst``). A ``buf_16`` at the core edge beside the ``clk`` pad drives the 1 mm to the cluster, one beside each group mux drives that group's tree, and each test mux has one on its test input, beside its group mux, and one on its output. Sinks scattered over the core (the ADC pointer registers and the reset synchronizers among them) shared leaves whose registers lay up to 1.15 mm from the leaf buffer, so every register more than 200 um from its leaf buffer gets a buffer of its own cluster (150 um across at most).
 
-The ADC test mux has the same kind of problem in group 0. It sits among the ADC registers, 800 um from the cluster, and the balance buffer that drove that wire also drove group 0's own tree. ``signoff`` measures a port register against the mean of all the group's sinks, and group 0's tree spans 1.3 ns, while the ADC registers that head and end its chains arrive near its latest leaf. On trial diodes-8 the worst of them came 0.617 ns after the mean. The touch-up now feeds the mux's test input from a buffer of its own on the group mux output, which gives 0.553 ns on route-8's database and 0.585 ns with the SRAM input diodes (``runs/feed_trial.rst``).
+The balance passes (``flow/scripts/clock_balance.tcl``) then pad every early branch of the three group trees up to their common latest leaf, and pad either a test mux branch or its group's own tree, in front of its feed, until the mean register arrivals of the two agree. ``signoff`` measures a port register in shift against the mean of all the group's sinks, and the ADC registers that head and end group 0's chains sit on the ADC branch. The ADC and SPI trees are not padded inside: the ADC tree's far pointer registers would set its latest leaf, and padding the rest up to them cost 1.4 ns for every group on trial T8. On route-8's placement (trial T9, placement parasitics) the registers lie between 3.70 and 4.41 ns at slow with 171 balance buffers, against 4.70 to 5.69 ns and 481 on route-8, and every domain's mean is within 0.11 ns of the others (``runs/tree_trials.rst``). The latest leaf still misses the 3.5 ns aimed at, because the test branch alignment pads group 0 and the other groups follow it.
+
+The SPI output register takes the falling edge through an inverter, which the tree builder hangs on a leaf. In shift, where the SPI tree hangs below group 2's clock, that register came out 0.641 ns after the mean of the group's port registers (route-7, against 0.6 ns). The touch-up after routing feeds the inverter from the first buffer below the SPI clock mux instead, two buffer levels earlier, and route-8 reads 0.427 ns.
 
 ======= ========= ======= ======== ========================= ======================
 Mode    test_mode scan_en ``clk``  Other clocks              Group offsets
