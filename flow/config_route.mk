@@ -5,16 +5,17 @@
 # tree is built without obstruction avoidance. clock_balance.tcl pads the
 # branches afterwards, in place of the builder's dummy loads.
 # The builder's own choice was sg13g2_buf_16 everywhere, 1,759 of them on
-# route-8. A leaf drives 8 flops and about 40 um of wire, which buf_4 does
-# with a 60 ps edge at typ, at a quarter of buf_16's internal energy. The
-# branches keep buf_16, 400 um apart, which gave the shortest tree on the
-# tree trials (runs/tree_trials.rst).
+# route-8. A leaf drives 8 flops and about 40 um of wire, which buf_8 does at
+# half of buf_16's internal energy. With buf_4 leaves, trial power-1 read
+# 246 ps of clock slew at typ on two routed leaves (limit 150). The branches
+# keep buf_16, 400 um apart, which gave the shortest tree on the tree trials
+# (runs/tree_trials.rst).
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE ?= 400
 CTS_ROOT_BUF ?= sg13g2_buf_16
 CTS_TREE_BUF ?= sg13g2_buf_16
-CTS_SINK_BUF ?= sg13g2_buf_4
+CTS_SINK_BUF ?= sg13g2_buf_8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \

@@ -140,18 +140,27 @@ clock_balance::report "Tree before balance"
 # buffers are legalized before the next pass times them. The groups are
 # balanced on their latest leaves, and each test mux branch on its mean
 # against its group's mean, which is what the port skew of the shift mode
-# counts from. The ADC and SPI trees are not balanced inside: on trial T8 the
-# ADC tree's far pointer registers set its latest leaf, and padding the rest
-# of that tree up to them took 1.4 ns and every group with it. Their own
-# paths run at 50 and 25 MHz in func, and hold is repaired below.
+# counts from. The ADC and SPI trees are balanced inside in the first pass
+# only, in func, where their port registers count against their own mean:
+# left unbalanced, the ADC capture registers read 0.65 ns from it on trial
+# power-1 (limit 0.6). Later passes would pad them again up to the far ADC
+# sample registers, which took 1.4 ns on trial T6.
 set group_roots {}
 foreach group {0 1 2} {
   set mux [$block findInst u_clock_reset.u_group_mux$group.u_cell]
   lappend group_roots [[$mux findITerm X] getNet]
 }
+set test_roots {}
+foreach domain {adc spi} {
+  set mux [$block findInst u_clock_reset.u_${domain}_clock_mux.u_cell]
+  lappend test_roots [[$mux findITerm X] getNet]
+}
 set clock_balance::step 0.16
-proc balance_pass { group_roots } {
+proc balance_pass { group_roots test_roots } {
   global group_feed test_feed
+  foreach root $test_roots {
+    clock_balance::run [list $root] 0
+  }
   clock_balance::run $group_roots 1
   detailed_placement
   estimate_parasitics -placement
@@ -163,8 +172,8 @@ proc balance_pass { group_roots } {
   puts [format "Clock balance: latest leaf %.3f ns, %d buffers" $target $clock_balance::inserted]
 }
 
-balance_pass $group_roots
-balance_pass $group_roots
+balance_pass $group_roots $test_roots
+balance_pass $group_roots {}
 
 # SRAM CLOCK PINS
 # Each SRAM goes onto a tree net 0.4 to 1.0 ns ahead of the registers that
@@ -282,8 +291,8 @@ foreach inst [$block getInsts] {
 }
 set_case_analysis 0 [get_ports test_mode]
 
-balance_pass $group_roots
-balance_pass $group_roots
+balance_pass $group_roots {}
+balance_pass $group_roots {}
 
 # TIMING REPAIR
 # The func constraints are read again on the finished tree, so that port
