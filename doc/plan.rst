@@ -60,9 +60,9 @@ The three clocks are mutually asynchronous. Every crossing goes through a FIFO w
 
 The three group muxes and both delay lines form one cluster, placed and fixed before global placement (``flow/scripts/place_regions.tcl``). It sits in channel 2 on the centre gap, the point nearest the core centre that the ``clk`` pad reaches through the gap between the trace macros without crossing a macro. The mux row is flanked by the two lines, each ending beside the mux it feeds, and the second line runs back along its row so that it starts where the first ends. The tree builder sees the clock pad net end at the cluster and builds each group's tree below its mux. The ADC and SPI test muxes are not in the cluster. After global placement each goes to the middle of its own registers (``flow/scripts/post_global_place.tcl``), so that in ``func`` the ADC clock runs from its west pad to the capture flops without a detour through the centre, and in the test modes the group clock reaches the test mux as one more branch of its tree.
 
-The tree builder takes ``sg13g2_buf_16`` for the branches, 400 um apart, and ``sg13g2_buf_4`` for the leaves, each of which drives 8 flops and about 40 um of wire with a 60 ps edge at typ. Left to itself it made all 1,759 buffers of route-8 ``buf_16``, and the leaves alone drew 11.2 mW (``runs/power_route8.rst``). A ``buf_16`` at the core edge beside the ``clk`` pad drives the 1 mm to the cluster, one beside each group mux drives that group's tree, and each test mux has one on its test input, beside its group mux, and one on its output. Sinks scattered over the core (the ADC pointer registers and the reset synchronizers among them) shared leaves whose registers lay up to 1.15 mm from the leaf buffer, so every register more than 200 um from its leaf buffer gets a buffer of its own cluster (150 um across at most).
+The tree builder takes ``sg13g2_buf_16`` for the branches, 400 um apart, and ``sg13g2_buf_8`` for the leaves, each of which drives 8 flops and about 40 um of wire. Left to itself it made all 1,759 buffers of route-8 ``buf_16``, and the leaves alone drew 11.2 mW (``runs/power_route8.rst``). A ``buf_16`` at the core edge beside the ``clk`` pad drives the 1 mm to the cluster, one beside each group mux drives that group's tree, and each test mux has one on its test input, beside its group mux, and one on its output. Sinks scattered over the core (the ADC pointer registers and the reset synchronizers among them) shared leaves whose registers lay up to 1.15 mm from the leaf buffer, so every register more than 200 um from its leaf buffer gets a buffer of its own cluster (150 um across at most).
 
-The balance passes (``flow/scripts/clock_balance.tcl``) then pad every early branch of the three group trees up to their common latest leaf, and pad either a test mux branch or its group's own tree, in front of its feed, until the mean register arrivals of the two agree. ``signoff`` measures a port register in shift against the mean of all the group's sinks, and the ADC registers that head and end group 0's chains sit on the ADC branch. The ADC and SPI trees are not padded inside: the ADC tree's far pointer registers would set its latest leaf, and padding the rest up to them cost 1.4 ns for every group on trial T8. On route-8's placement (trial T9, placement parasitics) the registers lie between 3.70 and 4.41 ns at slow with 171 balance buffers, against 4.70 to 5.69 ns and 481 on route-8, and every domain's mean is within 0.11 ns of the others (``runs/tree_trials.rst``). The latest leaf still misses the 3.5 ns aimed at, because the test branch alignment pads group 0 and the other groups follow it.
+The balance passes (``flow/scripts/clock_balance.tcl``) then pad every early branch of the three group trees up to their common latest leaf, and pad either a test mux branch or its group's own tree, in front of its feed, until the mean register arrivals of the two agree. ``signoff`` measures a port register in shift against the mean of all the group's sinks, and the ADC registers that head and end group 0's chains sit on the ADC branch. The ADC and SPI trees are padded inside in the first pass only, in func, where their own port registers are measured against their own mean. Later passes would pad them up to the far ADC sample registers near the north pads, which cost 1.4 ns for every group on trial T6, and with no inside balance at all the ADC capture registers came 0.65 ns from the ``adc_clk`` mean on trial power-1. On power-1's placement (trial T12, placement parasitics) the registers lie between 4.19 and 4.79 ns at slow with 414 balance buffers, against 4.70 to 5.69 ns and 481 on route-8 (``runs/tree_trials.rst``). The latest leaf misses the 3.5 ns aimed at and the balance buffers the 200, because the test branch alignment pads group 0, the other groups follow it, and the first pass pads the ADC tree.
 
 The SPI output register takes the falling edge through an inverter, which the tree builder hangs on a leaf. In shift, where the SPI tree hangs below group 2's clock, that register came out 0.641 ns after the mean of the group's port registers (route-7, against 0.6 ns). The touch-up after routing feeds the inverter from the first buffer below the SPI clock mux instead, two buffer levels earlier, and route-8 reads 0.427 ns.
 
@@ -415,8 +415,8 @@ Release 1.0.1 draws 51.08 mW on the bench's workload run (``signoff`` power, typ
 ========================================================= ==================================================== =========
 Change                                                    Basis in route-8's tables                            Saving
 ========================================================= ==================================================== =========
-leaf buffers ``sg13g2_buf_4`` in place of ``buf_16``      8.19 mW internal power of the leaves, times 0.745     6.1 mW
-balance to the groups' latest leaf, test branches by mean 4.40 mW in 481 balance buffers, 171 on trial T9       2.8 mW
+leaf buffers ``sg13g2_buf_8`` in place of ``buf_16``      8.19 mW internal power of the leaves, times 0.5       4.1 mW
+balance to the groups' latest leaf, test branches by mean 4.40 mW in 481 balance buffers, 414 on trial T12      0.6 mW
 capture rows of the 8 SRAM reads clocked after a read     2.10 mW in 512 flops and 1.47 mW in their 73 leaves   3.6 mW
 engine stages clocked while an issue passes               10.0 mW in 1,421 flops and 185 leaves, 2.9% left      9.7 mW
 lane accumulators behind a clock gate                     2.29 mW in 388 flops and 30 leaves, 11.4% left        2.0 mW
@@ -424,7 +424,7 @@ lane window stages loaded for taken sets                  2.62 mW in 340 flops a
 SRAM read enable low in idle cycles                       0.436 pJ a cycle in each of 9 macros, 99.7% idle      0.4 mW
 ========================================================= ==================================================== =========
 
-The savings overlap where a leaf buffer both shrinks and sits behind a new clock gate (321 leaves, about 1.6 mW), so together they come to about 25 mW, and the chip to about 26 mW against the target of 45.97 mW. The engine's stages are clocked on 16 issues of every correction, 2.9% of the workload's cycles. The lane changes save power outside the dwell only, so the peak window that sizes the grid falls less than the average. The transition limit of 1.263 ns and the new hold buffers add cells, which the estimate leaves out.
+The savings overlap where a leaf buffer both shrinks and sits behind a new clock gate (321 leaves, about 1.1 mW), so together they come to about 21 mW, and the chip to about 30 mW against the target of 45.97 mW. Trial power-1, with ``buf_4`` leaves and 299 balance buffers, measured 23.0 mW on its repaired database (``runs/power_1.rst``). The engine's stages are clocked on 16 issues of every correction, 2.9% of the workload's cycles. The lane changes save power outside the dwell only, so the peak window that sizes the grid falls less than the average. The transition limit of 1.263 ns and the new hold buffers add cells, which the estimate leaves out.
 
 Every RTL change keeps the specification's function: the registers load in every cycle in which a later stage reads them, and only there, and the SRAMs see the same reads and writes. The locked bench passes unchanged, and the review is in ``doc/design_review.rst`` (P1 to P4). The lane mixer and its delay line (256 flops, changing on 46% of the cycles) are left as they are, because the block sums take the mixer output whenever a set arrives and the delay line reaches the window stage before the take is decided.
 

@@ -42,7 +42,24 @@ On T6 the ADC tree's own balance, in func mode, padded its main branch up to the
     Tree after repair, tree group2: 2457 registers, earliest 3.758 ns, mean 3.984 ns, latest 4.186 ns
     Tree after repair, tree spi: 89 registers, earliest 3.719 ns, mean 3.921 ns, latest 4.127 ns
 
-T9 is the flow of 9da4c45. Its latest register, 4.41 ns, is an ADC pointer register behind a far-leaf buffer, and the group trees end at 4.19 ns. Both miss the 3.5 ns that the tree should reach: the balance still takes the groups from their natural 3.35 ns to 4.19 ns, because the pass that aligns the test branches pads group 0 and the next pass pads the other groups to it, and legalization moves new buffers off the crowded cluster.
+T9 is the flow of 9da4c45, which trial power-1 ran. Its latest register, 4.41 ns, is an ADC pointer register behind a far-leaf buffer, and the group trees end at 4.19 ns. Both miss the 3.5 ns that the tree should reach: the balance still takes the groups from their natural 3.35 ns to 4.19 ns, because the pass that aligns the test branches pads group 0 and the next pass pads the other groups to it, and legalization moves new buffers off the crowded cluster.
+
+On power-1's placement
+----------------------
+
+Trial power-1 (``runs/power_1.rst``) ran the flow of T9 from synthesis with the new RTL. On its repaired database ``signoff`` failed ``clocks`` on three items: the ADC capture registers came 0.651 ns from the ``adc_clk`` mean in func (limit 0.6), since the ADC tree is no longer balanced inside, two routed ``buf_4`` leaves gave 246 ps of clock slew at typ (limit 150), and one port register of group 2 read 0.933 ns in shift before the touch-up. Three more tree trials ran on power-1's placement. The port skew column is our own estimate on placement parasitics, the capture registers against the mean of every ``adc_clk`` register in func.
+
+=========== ============================================ =========== ========== ========= ===========
+Trial       Change against power-1's flow                Latest      Balance    ADC port  Setup after
+                                                         register    buffers    skew      the tree
+=========== ============================================ =========== ========== ========= ===========
+T10         none (power-1's tree)                        5.32 ns     299        0.755 ns  -0.066 ns
+T11         far clusters hung three levels up            6.06 ns     353        n/a       -0.240 ns
+T12         test trees balanced in the first pass,       4.79 ns     414        0.181 ns  -0.004 ns
+            ``buf_8`` leaves
+=========== ============================================ =========== ========== ========= ===========
+
+T12 is the flow of cd88cab. It meets the port skew that ``signoff`` checks at the price of the balance buffer count, which misses 200, and no run has routed it yet. On route-8's placement the same first-pass balance (T8) gave 285 balance buffers.
 
 Not tried
 ---------
