@@ -285,6 +285,11 @@ foreach inst [$block getInsts] {
     utl::error FLW 910 "No clock tree net can take [$inst getName]/A_CLK."
   }
   $clock_pin connect $best
+
+  # The macro's clock pin is a large load at the end of a wire across the
+  # channel. With buf_4 leaves trial power-1 read 0.81 ns of slew there at
+  # slow (limit 0.595), so the net's driver takes the branch buffer's drive.
+  [[clock_balance::driver $best] getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
   puts [format "SRAM clock [$inst getName]/A_CLK on [$best getName], weighted distance %.0f um,\
     lead %.3f ns, capture row clocked at %.3f ns" [ord::dbu_to_microns $best_distance] $best_lead \
     $leaf_arrival]

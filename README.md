@@ -8,9 +8,31 @@ Hammerhead-IFR is the IF detector and error-correction chip of a two-port vector
 
 Release 1.0 is commit ba96ff8. Its run is `route-8`: `make signoff FLOW_THREADS=8 SIGNOFF_CORES=8` on a clean checkout of that commit with an empty build folder, 5 hours 3 minutes from RTL to the last own check (`runs/route_8.rst`). It ended `SIGNOFF OPEN`: 29 items passed, and only `routing` is open, on its `top_layer` row. The hand-off views were built from the same database by `make handoff HANDOFF_RUN=route-8` (`runs/handoff_route8.rst`).
 
-Release 1.0.1 is commit 27a4996, with the same layout. Its hand-off rebuilt the corner parasitics and timing views of route-8's database with the sign-off corners' scaling (capacitance by 1.12 and 0.88, nominal resistance), and `make group-offsets` also checks the group muxes against the tester's 25 ns of `clk` low. The flow scripts that build the database are those of ba96ff8. The bad-input twins, the mux margin and the antenna decks were run on route-8's database after the release (`runs/checks_route8.rst`). After release 1.0.1 the flow gained two steps that no whole `make signoff` has run yet: a diode beside each SRAM input at the tree stage (`SRAM_DIODES`, on by default) and, in the touch-up, a buffer of its own for the ADC test mux input. On trial diodes-feed-8, which ran the touch-up and every later stage on the repaired database of the diode trial, all 15 items that it ran passed but `routing:top_layer`, and so did every own check that depends on the route: setup +0.038 ns, hold +0.069 ns, `clk_group0`'s shift port skew 0.585 ns, DRC and LVS clean (`runs/feed_trial.rst`). A whole run at 8 threads should rebuild that database. The table below keeps route-8's figures, since route-8 is the release.
+Release 1.0.1 is commit 27a4996, with the same layout. Its hand-off rebuilt the corner parasitics and timing views of route-8's database with the sign-off corners' scaling (capacitance by 1.12 and 0.88, nominal resistance), and `make group-offsets` also checks the group muxes against the tester's 25 ns of `clk` low. The flow scripts that build the database are those of ba96ff8. The bad-input twins, the mux margin and the antenna decks were run on route-8's database after the release (`runs/checks_route8.rst`). After release 1.0.1 the flow gained the SRAM input diodes (`SRAM_DIODES`, on by default, `runs/diodes_trial.rst`) and the changes of release 1.1 below, which no whole `make signoff` has run yet. The table below keeps route-8's figures, since route-8 is the release.
 
 The design is not signed off, since only SIGNOFF PASS counts, and `signoff` keeps `routing:top_layer` open: it counts the 47 signal ports, which lie on their TopMetal2 bond pads as a padded chip's ports must. That row stands in `signoff/pending` as a fault of the check, and `make top-layer` stands in for it. Every other item and every own check passed on route-8.
+
+## Release 1.1, in progress
+
+Release 1.1 is to cut the power on the workload run to at most 45.97 mW (10% below route-8's 51.08 mW) with the same bench, workload, period and corner, rebuild the clock tree and widen the timing margins. It is not made yet: no whole `make signoff` has run its flow. The work so far is on main (figures of this section from the runs named, not from a release):
+
+- Measurement (`runs/power_route8.rst`): on route-8's database, rebuilt from a clean checkout of ba96ff8, the clock network takes 24.6 mW of the 51.08 mW, 11.2 mW of it in 1,213 leaf buffers that the tree builder made `sg13g2_buf_16`. A third of the sequential power goes to registers clocked on every cycle while they hold: the SRAM capture rows, the correction engine's pipeline (busy 14.5% of the time) and the lanes' accumulators and window stages outside the dwell. The SRAMs are enabled on 0.2 to 0.3% of the cycles and draw 0.55 mW.
+- RTL (8d0ee5e, f89de91): those registers load only when they take data, so that synthesis gates their clocks (6,343 of 7,653 flops behind 132 clock gates, against 3,999 of 7,650 behind 121), and the SRAM wrappers hold the read enable low on idle cycles. The locked bench passes unchanged, coverage is 100% of lines and 99.07% of branches, mutants 26 of 30 and 18 of 20, and two outside reviews showed no fault (`doc/design_review.rst`, P1 to P4).
+- Clock tree (9da4c45, cd88cab): `buf_16` branches 400 um apart and `buf_8` leaves, feed buffers at the clock pad, the group muxes and the test muxes, the groups balanced on their latest leaf and the ADC and SPI test branches on their mean against their group's mean (`runs/tree_trials.rst`).
+- Margins: the core transition limit of 1.263 ns in `constraints/core_limits.sdc`, read by the flow after every mode SDC (6794bb9); the repair stage takes its procedures from `eco_common.tcl` and keeps nominal resistance, as `signoff` does (4bc2244). `make func-ir` now traces the whole 512-point sweep.
+- Trial power-1 (flow of 5116303, from synthesis at 6 threads): `signoff` power gave 23.0 mW on its repaired database, 55% below route-8 (`runs/power_1.rst`). It also failed `clocks` there, which cd88cab answers on the tree stage but no routed run has checked yet.
+
+| Figure | Route-8 (release 1.0.1) | Power-1 trial | Release 1.1 target |
+|---|---|---|---|
+| Power on the workload run | 51.08 mW | P1_POWER | at most 45.97 mW |
+| Clock network power | 24.60 mW | P1_CLOCK | |
+| Sequential power | 19.32 mW | P1_SEQ | |
+| Combinational power | 6.43 mW | P1_COMB | |
+| Latest register clock arrival, slow (tree stage) | 5.69 ns | 5.27 ns | 3.5 ns |
+| Balance buffers | 481 | 297 | at most 200 |
+| Setup at slow, func and capture | +0.015 ns | P1_SETUP | at least +0.10 ns |
+| Hold at fast | +0.075 ns | P1_HOLD | at least +0.05 ns |
+| Func IR, 1.25 x peak, whole 512-point sweep | VDD 0.98%, VSS 0.76% at 61.17 mW (route-8 database) | not run | 2% per rail |
 
 ## Targets and results
 
@@ -49,7 +71,7 @@ Every figure is from route-8 (commit ba96ff8) unless the row names another run.
 
 ## Status
 
-RTL freeze is declared at commit 9b69669. Since then only the pad wrappers have changed (18baebc): each holds its bond pad cell, which has no logic, so that the synthesized netlist holds the 71 bond pads that the floorplan places. At 53% utilization the frozen netlist gives a core of 2,486 um and a die of 3,186 um (die area 10,150,596 um2, the specification's outline goal).
+RTL freeze is declared at commit 9b69669. Since then the pad wrappers have changed (18baebc): each holds its bond pad cell, which has no logic, so that the synthesized netlist holds the 71 bond pads that the floorplan places. For release 1.1 the RTL changed for power (8d0ee5e, f89de91), without a change of function, under the outside review of `doc/design_review.rst`. At 53% utilization the frozen netlist gives a core of 2,486 um and a die of 3,186 um (die area 10,150,596 um2, the specification's outline goal).
 
 Closed:
 
@@ -66,25 +88,25 @@ Closed:
 
 Open:
 
-- No whole `make signoff` has run the flow of main since release 1.0. The SRAM input diodes and the ADC test mux feed were checked on trials that reused route-8's placement and the diode trial's repaired database (`runs/feed_trial.rst`), and the next release needs that whole run.
+- Release 1.1 is not made: no whole `make signoff` has run the flow of main since release 1.0. Trial power-1 shows the power target met by a wide margin, and its routed tree failed `clocks`, which the tree stage of cd88cab answers on placement parasitics only (see Release 1.1 above). The SRAM input diodes and the removal of the touch-up's ADC test mux feed (now built at the tree stage) reach a release with that run.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the verdict is SIGNOFF OPEN and not SIGNOFF PASS.
 - Setup at slow has 15 ps of margin and `clk_group0`'s port skew in shift 5 ps (0.595 ns against 0.6 ns), so a small change of the flow or the tools can break either. The worst setup path runs through an `sg13g2_a221oi_1` driving 116 fF with a 2.29 ns slew (`runs/route_8_paths.txt`). With the two new steps, diodes-feed-8 has 38 ps of setup margin and 15 ps of skew margin. The skew stays thin because the ADC registers at group 0's ports sit near the late end of a group tree that spans 1.3 ns, and the balance aligns the test mux branches with the latest leaf, not the mean.
-- The clock tree reaches its latest leaf at 5.006 ns, against the 3.0 ns aim, because the balance pads the group roots for the test mux branches.
+- The clock tree misses its targets of release 1.1: on trial T12 the latest register arrives at 4.79 ns (target 3.5 ns) with 414 balance buffers (target 200), because aligning the ADC branch pads group 0, the other groups follow it, and the ADC tree is padded inside to hold its port registers at its mean (`runs/tree_trials.rst`).
 - The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The 200 um centre gap carries them, but the RTL has no register there.
 - The placer puts the SPI and register flops near the core centre, not beside their pads as the plan first had it (`doc/plan.rst`).
-- Four mutants survive in the all draw and three in control; `runs/mutants.rst` explains each. `hh_delay_line` and `hh_clock_mux` are kept out of the mutant draw, with the reason in `signoff/hammerhead.toml`.
+- Four mutants survive in the all draw and two in control on the RTL of release 1.1 (three in control on release 1.0's); `runs/mutants.rst` explains each. `hh_delay_line` and `hh_clock_mux` are kept out of the mutant draw, with the reason in `signoff/hammerhead.toml`.
 - `rtl` is not a full proof: 216 of its 26,107 compare points (in the correction engine's operand selection) rest on 20,000 random cycles.
-- The func IR figure simulates 64 of the 512 points of the sweep, and every power and drop figure of both IR reports rests on the typical Liberty only. The workload run starts every register at zero, so it does not show what a random start would do; the four-state check covers reset instead.
+- Route-8's func IR figure simulates 64 of the 512 points of the sweep. The whole sweep, which `make func-ir` now traces, gave VDD 0.98% and VSS 0.76% at 1.25 times a 61.17 mW peak window on route-8's rebuilt database; it has not yet run on the new flow. Every power and drop figure of both IR reports rests on the typical Liberty only. The workload run starts every register at zero, so it does not show what a random start would do; the four-state check covers reset instead.
 - The cell count is 1.66 times the planned 31,000, mainly the correction engine's four 28x28 multipliers.
 - The stricter antenna deck of the flow notes flags one input of TR1 (probably `A_MEN`) at a ratio of 226.9, above the 220 that the notes accept, and two other nets at 201.3 and 203.2. The kit's deck and `check_antennas` pass them, because the SRAM's LEF has no antenna areas for the macro's own Metal2. A diode beside each SRAM input at the tree stage cures it: on trial diodes-8 (route-8's placement, commit d3827b8) the stricter deck's worst ratio fell to 203.2 on a standard-cell net, but `clk_group0`'s shift port skew rose to 0.617 ns (`runs/diodes_trial.rst`). With the ADC test mux feed of cf2087f the skew is 0.585 ns (diodes-feed-8), so the step is now on by default, and it reaches the release with the next whole run.
-- The repair stage scales resistance as well as capacitance by 1.12 and 0.88, where `signoff` and the hand-off keep the nominal resistance.
-- `flow/scripts/route_eco.tcl` still holds its own copies of the procedures in `flow/scripts/eco_common.tcl`, which the touch-up stage uses.
+- The core transition limit is not judged by `signoff`: with it in the mode SDCs, `signoff` held the bond pads of the output pads to it (5.4 ns into the 5 pF board load) and refused them as listed pad pins, so it lives in `constraints/core_limits.sdc`, which only the flow reads. The flow's own timing reports count the pins over it.
+- `routing:top_layer` was tried again with `signoff` 1.6d on route-8's rebuilt database: unchanged, 47 ports on their bond pads.
 
 ## Using the repository
 
 Required tools, all on the PATH: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off, and `make top-layer` stands in for its `routing:top_layer` item, see Status), `yosys` with `read_slang`, `verilator`, `openroad`, `python3`, `iverilog`, `jq`, `make`, `klayout` (seal ring and fill) and ImageMagick `convert` (pictures), and the IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`. The flow runs OpenROAD-flow-scripts from `$FLOW_HOME`.
 
-The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests, the case check and the four-state reset check, and then `signoff run --only lock,design,bench,coverage,mutants` alongside the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME, `.ci/run` passed in 15 minutes at commit 95ce72d.
+The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests, the case check and the four-state reset check, and then `signoff run --only lock,design,bench,coverage,mutants` alongside the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME, `.ci/run` passed at commit 06d8999 in 25 minutes, with a flow trial running beside it (15 minutes alone at 95ce72d); the commits after it change only the tree stage, which CI does not reach, and documents.
 
 | Command | What it does |
 |---|---|
