@@ -20,18 +20,18 @@ Release 1.1 is to cut the power on the workload run to at most 45.97 mW (10% bel
 - RTL (8d0ee5e, f89de91): those registers load only when they take data, so that synthesis gates their clocks (6,343 of 7,653 flops behind 132 clock gates, against 3,999 of 7,650 behind 121), and the SRAM wrappers hold the read enable low on idle cycles. The locked bench passes unchanged, coverage is 100% of lines and 99.07% of branches, mutants 26 of 30 and 18 of 20, and two outside reviews showed no fault (`doc/design_review.rst`, P1 to P4).
 - Clock tree (9da4c45, cd88cab): `buf_16` branches 400 um apart and `buf_8` leaves, feed buffers at the clock pad, the group muxes and the test muxes, the groups balanced on their latest leaf and the ADC and SPI test branches on their mean against their group's mean (`runs/tree_trials.rst`).
 - Margins: the core transition limit of 1.263 ns in `constraints/core_limits.sdc`, read by the flow after every mode SDC (6794bb9); the repair stage takes its procedures from `eco_common.tcl` and keeps nominal resistance, as `signoff` does (4bc2244). `make func-ir` now traces the whole 512-point sweep.
-- Trial power-1 (flow of 5116303, from synthesis at 6 threads): `signoff` power gave 23.0 mW on its repaired database, 55% below route-8 (`runs/power_1.rst`). It also failed `clocks` there, which cd88cab answers on the tree stage but no routed run has checked yet.
+- Trial power-1 (flow of 5116303, from synthesis at 6 threads): `signoff` power gave 23.01 mW on its final database, 55% below route-8, with the clock network at 8.57 mW (`runs/power_1.rst`). The same database fails `slack` (-0.075 ns on one endpoint), `clocks` (the ADC capture registers 0.651 ns from the `adc_clk` mean in func, clock slew of 246 ps at two registers) and `electrical` (slew at four error-term macros' clock pins, 68.8 fF on two point-table outputs). The tree stage of cd88cab and cc2447b answers the clock items on placement parasitics; no routed run has checked it yet.
 
 | Figure | Route-8 (release 1.0.1) | Power-1 trial | Release 1.1 target |
 |---|---|---|---|
-| Power on the workload run | 51.08 mW | P1_POWER | at most 45.97 mW |
-| Clock network power | 24.60 mW | P1_CLOCK | |
-| Sequential power | 19.32 mW | P1_SEQ | |
-| Combinational power | 6.43 mW | P1_COMB | |
+| Power on the workload run | 51.08 mW | 23.01 mW | at most 45.97 mW |
+| Clock network power | 24.60 mW | 8.57 mW | |
+| Sequential power | 19.32 mW | 8.32 mW | |
+| Combinational power | 6.43 mW | 5.96 mW | |
 | Latest register clock arrival, slow (tree stage) | 5.69 ns | 5.27 ns | 3.5 ns |
 | Balance buffers | 481 | 297 | at most 200 |
-| Setup at slow, func and capture | +0.015 ns | P1_SETUP | at least +0.10 ns |
-| Hold at fast | +0.075 ns | P1_HOLD | at least +0.05 ns |
+| Setup at slow, func and capture | +0.015 ns | -0.075 ns (1 endpoint) | at least +0.10 ns |
+| Hold at fast | +0.075 ns | +0.096 ns | at least +0.05 ns |
 | Func IR, 1.25 x peak, whole 512-point sweep | VDD 0.98%, VSS 0.76% at 61.17 mW (route-8 database) | not run | 2% per rail |
 
 ## Targets and results
