@@ -88,6 +88,15 @@ point table            362,031 1,024   512   512    0.044
 
 The macros are enabled on 0.2 to 0.3% of the cycles. Their power is almost all clock power on idle cycles: the Liberty gives 0.436 pJ a rising edge when ``A_MEN`` is low and ``A_REN`` high, which the wrappers held on every idle cycle, and none when all three enables are low.
 
+Func IR over the whole sweep
+----------------------------
+
+``scripts/func_ir.sh`` with all 512 points (c0ec499) on the same database traced the workload at gate level in 16.6 minutes (3.9 GB dump, 1,580 windows of 100 cycles) and gave::
+
+    FUNC IR PASS: VDD 11.74 mV (0.98%), VSS 9.10 mV (0.76%) at 1.25 times the peak window (61.17 mW), limit 2% of 1.2 V
+
+Route-8's own run, over 64 points, had read 0.97% and 0.75% at 60.47 mW. The figures rest on the typical Liberty and are estimates.
+
 What the tables point to
 ------------------------
 

@@ -88,7 +88,7 @@ Closed:
 
 Open:
 
-- Release 1.1 is not made: no whole `make signoff` has run the flow of main since release 1.0. Trial power-1 shows the power target met by a wide margin, and its routed tree failed `clocks`, which the tree stage of cd88cab answers on placement parasitics only (see Release 1.1 above). The SRAM input diodes and the removal of the touch-up's ADC test mux feed (now built at the tree stage) reach a release with that run.
+- Release 1.1 is not made: no whole `make signoff` has run the flow of main since release 1.0. `signoff/pending` lists the misses of trial power-1 (setup, clocks, electrical) and the tree's own aims; a row that the release run no longer needs must be removed before it is recorded. Trial power-1 shows the power target met by a wide margin, and its routed tree failed `clocks`, which the tree stage of cd88cab answers on placement parasitics only (see Release 1.1 above). The SRAM input diodes and the removal of the touch-up's ADC test mux feed (now built at the tree stage) reach a release with that run.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes. This row is why the verdict is SIGNOFF OPEN and not SIGNOFF PASS.
 - Setup at slow has 15 ps of margin and `clk_group0`'s port skew in shift 5 ps (0.595 ns against 0.6 ns), so a small change of the flow or the tools can break either. The worst setup path runs through an `sg13g2_a221oi_1` driving 116 fF with a 2.29 ns slew (`runs/route_8_paths.txt`). With the two new steps, diodes-feed-8 has 38 ps of setup margin and 15 ps of skew margin. The skew stays thin because the ADC registers at group 0's ports sit near the late end of a group tree that spans 1.3 ns, and the balance aligns the test mux branches with the latest leaf, not the mean.
 - The clock tree misses its targets of release 1.1: on trial T12 the latest register arrives at 4.79 ns (target 3.5 ns) with 414 balance buffers (target 200), because aligning the ADC branch pads group 0, the other groups follow it, and the ADC tree is padded inside to hold its port registers at its mean (`runs/tree_trials.rst`).
