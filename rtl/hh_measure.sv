@@ -180,6 +180,7 @@ module hh_measure #(
     .dwell_last           (dwell_last),
     .busy                 (busy),
     .current_point        (current_point),
+    .current_dir          (current_dir),
     .ev_settle_limit      (ev_settle_limit),
     .ev_lock_lost_settle  (ev_lock_lost_settle),
     .ev_lock_lost_dwell   (ev_lock_lost_dwell),
@@ -190,7 +191,6 @@ module hh_measure #(
     .settle_latency_valid (settle_latency_valid)
   );
 
-  assign current_dir = sweep_dir;
   assign term_fetch = dwell_start;
   assign term_point = current_point;
   assign term_dir = sweep_dir;

@@ -43,6 +43,7 @@ module hh_settle (
   output logic        dwell_last,
   output logic        busy,
   output logic [8:0]  current_point,
+  output logic        current_dir,
   output logic        ev_settle_limit,
   output logic        ev_lock_lost_settle,
   output logic        ev_lock_lost_dwell,
@@ -97,6 +98,8 @@ module hh_settle (
   logic       settled;
   logic       dwell_done;
   logic       adc_abandon;
+  logic       adc_reset_seen;
+  logic       adc_reset_begin;
   logic       finished;
   logic       cancel;
   logic [7:0] limit_minus_one;
@@ -109,6 +112,7 @@ module hh_settle (
   assign settled = block_check & lanes_ok;
   assign dwell_done = (state == DWELL) & pop & at_last & lock & ~leave;
   assign adc_abandon = adc_reset_active & ((state == WAIT_HIGH) | (state == SETTLE) | (state == DWELL));
+  assign adc_reset_begin = adc_reset_active & ~adc_reset_seen;
   assign finished = (state == SELECT) & (pending == 2'b00) & (point == last_point);
   assign limit_minus_one = (settle_limit < 8'd2) ? 8'd1 : settle_limit - 8'd1;
 
@@ -194,6 +198,7 @@ module hh_settle (
       sweep_step <= 1'b0;
       sweep_dir <= 1'b0;
       current_point <= 9'd0;
+      current_dir <= 1'b0;
       point <= 9'd0;
       pending <= 2'b00;
       dwell_end <= 16'd0;
@@ -217,9 +222,12 @@ module hh_settle (
 
       // The forward direction is served first, so the lower pending bit
       // always belongs to the exchange in progress.
-      if ((state == WAIT_LOW) & (state_next == STEP)) begin
-        sweep_dir <= ~pending[0];
+      if ((state == SELECT) & (state_next == WAIT_LOW)) begin
         current_point <= point;
+        current_dir <= ~pending[0];
+      end
+      if ((state == WAIT_LOW) & (state_next == STEP)) begin
+        sweep_dir <= current_dir;
       end
       if (((state == SETTLE) | (state == DWELL)) & (state_next == SELECT)) begin
         pending <= sweep_dir ? 2'b00 : {pending[1], 1'b0};
@@ -348,7 +356,9 @@ module hh_settle (
       ev_lock_timeout <= 1'b0;
       ev_adc_reset_point <= 1'b0;
       ev_sweep_done <= 1'b0;
+      adc_reset_seen <= 1'b0;
     end else begin
+      adc_reset_seen <= adc_reset_active;
       flag_valid <= lost_in_dwell | not_settled;
       if (dwell_done | lost_in_dwell | not_settled) begin
         result_point <= current_point;
@@ -365,7 +375,9 @@ module hh_settle (
       ev_lock_lost_settle <= (state == SETTLE) & (state_next == WAIT_HIGH);
       ev_lock_lost_dwell <= lost_in_dwell;
       ev_lock_timeout <= ((state == WAIT_LOW) | (state == WAIT_HIGH)) & (state_next == IDLE) & ~leave;
-      ev_adc_reset_point <= (state_next == HOLD) & (state != HOLD);
+      // A direction that reaches step 3 while the ADC reset runs waits in
+      // HOLD as well, but only one caught by the start of the reset is lost.
+      ev_adc_reset_point <= (state_next == HOLD) & (state != HOLD) & adc_reset_begin;
       ev_sweep_done <= (finished & ~leave) | (launch & empty_sweep);
     end
   end

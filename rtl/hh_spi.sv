@@ -21,10 +21,23 @@ module hh_spi (
 
     // FRAME RESET
     // spi_sclk runs only inside a frame, so the frame logic is released by the fall of spi_cs_n and
-    // not by a synchronizer on its own clock. Test mode puts it under the rst_n pin for scan.
-    wire frame_rst_n;
+    // not by a synchronizer on its own clock. port_ready can rise up to two clk cycles after a fall,
+    // so a frame whose first rising edge finds the frame logic still in reset is held there until
+    // spi_cs_n rises. Test mode puts both under the rst_n pin for scan.
+    wire  frame_rst_n;
+    wire  cs_rst_n;
+    logic frame_refused;
 
-    assign frame_rst_n = test_mode ? rst_n : (port_ready & ~spi_cs_n);
+    assign cs_rst_n = test_mode ? rst_n : ~spi_cs_n;
+    assign frame_rst_n = test_mode ? rst_n : (port_ready & ~spi_cs_n & ~frame_refused);
+
+    always_ff @(posedge spi_clock or negedge cs_rst_n) begin
+        if (!cs_rst_n) begin
+            frame_refused <= 1'b0;
+        end else if (!frame_rst_n) begin
+            frame_refused <= 1'b1;
+        end
+    end
 
     // ANSWER SYNCHRONIZER
     wire answer_synced;

@@ -112,7 +112,7 @@ reason = "request and answer data, held from the toggle until the next request"
 [[crossing]]
 scheme = "other"
 from = ["u_core.port_ready"]
-reason = "port_ready changes only while spi_cs_n is high and holds the frame logic in reset"
+reason = "port_ready rises once after reset and holds the frame logic in reset until then, and a frame whose first rising spi_sclk edge finds that reset still on stays in reset until spi_cs_n rises"
 
 [[crossing]]
 scheme = "synchroniser"
