@@ -124,7 +124,7 @@ The three functional clocks are mutually asynchronous and need no phase relation
 
 In the hand-off timing views of route-8 the largest insertion delay of ``clk`` (rising edge, ``max_clock_tree_path``) is 4.78 ns at slow, 3.02 ns at typical and 2.00 ns at fast.
 
-``rst_n`` (east 1) is active low. It is asserted asynchronously and released synchronously in each domain, through ``u_core_reset_sync`` for the core and ``u_adc_reset_sync`` for the ADC domain. The SPI frame logic is held in reset while ``spi_cs_n`` is high and released by its fall. ``rst_n`` resets all registers and domains, and the memories keep their contents. In test mode both synchronizers are bypassed, so the tester drives the flop resets directly from ``rst_n``.
+``rst_n`` (east 1) is active low. It is asserted asynchronously and released synchronously in each domain, through ``u_core_reset_sync`` for the core and ``u_adc_reset_sync`` for the ADC domain. The SPI frame logic is held in reset while ``spi_cs_n`` is high and released by its fall, once the register port is ready after ``rst_n``. A frame whose first rising ``spi_sclk`` edge comes before that is ignored whole. ``rst_n`` resets all registers and domains, and the memories keep their contents. In test mode both synchronizers are bypassed, so the tester drives the flop resets directly from ``rst_n``.
 
 Port timing
 -----------

@@ -62,39 +62,39 @@ Registers
 
 Registers are 32 bits wide. Unlisted addresses read as zero and ignore writes. Fields not listed read as zero.
 
-======= ============== ====== ====================================================================
-Address Name           Access Fields
-======= ============== ====== ====================================================================
-0x00    ID             R      0x4848_0001
-0x01    CONFIG         RW     [2:0] ``if_index``, [15:8] ``settle_limit``, [31:16] ``lock_timeout``
-0x02    SWEEP          RW     [8:0] ``first_point``, [24:16] ``last_point``
-0x03    COMMAND        W      [0] start, [1] stop, [2] engine reset, [3] ADC reset
-0x04    STATUS         R      [0] busy, [1] ADC reset in progress, [24:16] current point, [25] current direction
-0x05    EVENTS         R/W1C  [9:0] error events, [16] sweep done
-0x06    IRQ_ENABLE     RW     [9:0] and [16], as EVENTS
-0x07    LOST           R/WC   [15:0] lost sample sets, saturating; any write clears it
-0x08    LATENCY        R/WC   [7:0] worst settle latency, [15:8] worst write latency, in ``clk`` cycles; any write clears it
-0x10    TABLE_ADDR     RW     [8:0] point
-0x11    TABLE_DATA     RW     point table entry at TABLE_ADDR; each access then increments TABLE_ADDR
-0x12    TERM_ADDR      RW     [8:0] point, [9] direction, [12:10] term (0 to 5)
-0x13    TERM_DATA_HI   RW     bits 63:32 of a term word
-0x14    TERM_DATA_LO   RW     bits 31:0 of a term word; a write stores the word, a read fetches it
-0x15    TRACE_ADDR     RW     [1:0] slot, [10:2] point
-0x16    TRACE_DATA_LO  R      bits 31:0 of a trace word; a read fetches it and increments TRACE_ADDR
-0x17    TRACE_DATA_HI  R      bits 63:32 of the word fetched by the last TRACE_DATA_LO read
-======= ============== ====== ====================================================================
+======= ============== ================ ====================================================================
+Address Name           Access           Fields
+======= ============== ================ ====================================================================
+0x00    ID             R                0x4848_0001
+0x01    CONFIG         RW               [2:0] ``if_index``, [15:8] ``settle_limit``, [31:16] ``lock_timeout``
+0x02    SWEEP          RW               [8:0] ``first_point``, [24:16] ``last_point``
+0x03    COMMAND        W, reads as zero [0] start, [1] stop, [2] engine reset, [3] ADC reset
+0x04    STATUS         R                [0] busy, [1] ADC reset in progress, [24:16] current point, [25] current direction
+0x05    EVENTS         R/W1C            [9:0] error events, [16] sweep done
+0x06    IRQ_ENABLE     RW               [9:0] and [16], as EVENTS
+0x07    LOST           R/WC             [15:0] lost sample sets, saturating; any write clears it
+0x08    LATENCY        R/WC             [7:0] worst settle latency, [15:8] worst write latency, in ``clk`` cycles, saturating at 255; any write clears it
+0x10    TABLE_ADDR     RW               [8:0] point
+0x11    TABLE_DATA     RW               point table entry at TABLE_ADDR; each access then increments TABLE_ADDR
+0x12    TERM_ADDR      RW               [8:0] point, [9] direction, [12:10] term (0 to 5)
+0x13    TERM_DATA_HI   RW               bits 63:32 of a term word
+0x14    TERM_DATA_LO   RW               bits 31:0 of a term word; a write stores the word, a read fetches it
+0x15    TRACE_ADDR     RW               [1:0] slot, [10:2] point
+0x16    TRACE_DATA_LO  R                bits 31:0 of a trace word; a read fetches it and increments TRACE_ADDR
+0x17    TRACE_DATA_HI  R                bits 63:32 of the word fetched by the last TRACE_DATA_LO read
+======= ============== ================ ====================================================================
 
 Reset values are: CONFIG 0xFFFF_1001 (``if_index`` 1, ``settle_limit`` 16, ``lock_timeout`` 0xFFFF), SWEEP 0x01FF_0000 (points 0 to 511), IRQ_ENABLE 0, all others 0.
 
 * ``if_index`` k selects the IF, k times fs/16 (fs is the ``adc_clk`` rate), for k from 1 to 7. A CONFIG write with k = 0 is refused: CONFIG keeps its value and the event ``refused_config`` is raised.
 * ``settle_limit`` is the largest number of settling blocks in one attempt. Values 0 and 1 act as 2.
 * ``lock_timeout`` sets each handshake wait to (``lock_timeout`` + 1) x 256 ``clk`` cycles.
-* COMMAND bits act once per write. Start begins a sweep when none runs and is ignored otherwise. Stop ends a running sweep at once. Engine reset and ADC reset are described under Resets below. A write with several bits set acts in the order ADC reset, engine reset, stop, start.
+* COMMAND bits act once per write. Start begins a sweep when none runs and is ignored otherwise. Stop ends a running sweep at once. After a stop, a direction whose dwell has ended is still written to the trace within 120 cycles, although busy clears at once, and ``sweep_done`` is not raised. Engine reset and ADC reset are described under Resets below. A write with several bits set acts in the order ADC reset, engine reset, stop, start.
 * TERM_DATA_HI is a staging register. A TERM_DATA_LO write stores {TERM_DATA_HI, data} at TERM_ADDR in one cycle. A TERM_DATA_LO read fetches the word at TERM_ADDR, returns bits 31:0 and loads bits 63:32 into TERM_DATA_HI. TERM_ADDR does not increment. A term index of 6 or 7 selects no memory: a TERM_DATA_LO write stores nothing, and a read returns zero and leaves TERM_DATA_HI unchanged.
 * A TRACE_DATA_LO read fetches the word at TRACE_ADDR, returns bits 31:0, keeps bits 63:32 for TRACE_DATA_HI, and then increments TRACE_ADDR (slot first, then point, wrapping from point 511 slot 3 to 0).
-* STATUS current point and direction are those of the exchange in progress, or of the last one.
+* STATUS current point and direction are those of the exchange in progress, or of the last one. An exchange is in progress from step 1 of the handshake, so they change when the wait for ``sweep_lock`` low begins.
 
-While a sweep runs (busy set), writes to CONFIG, SWEEP, TABLE_DATA and TERM_DATA_LO, and reads of TABLE_DATA and TERM_DATA_LO, are refused. A refused write changes nothing, a refused read returns zero, neither increments an address, and the event ``refused_access`` is raised. TABLE_ADDR, TERM_ADDR, TERM_DATA_HI and the trace registers stay open during a sweep.
+While a sweep runs (busy set), writes to CONFIG, SWEEP, TABLE_DATA and TERM_DATA_LO, and reads of TABLE_DATA and TERM_DATA_LO, are refused. A refused write changes nothing, a refused read returns zero, neither increments an address, and the event ``refused_access`` is raised. Such a write raises ``refused_access`` only, whatever it carries, so a CONFIG write with ``if_index`` 0 or a TABLE_DATA write with an invalid dwell raises neither ``refused_config`` nor ``refused_dwell``. TABLE_ADDR, TERM_ADDR, TERM_DATA_HI and the trace registers stay open during a sweep.
 
 Point table
 ~~~~~~~~~~~
@@ -134,7 +134,7 @@ Bit Event             Raised when
 Sweep
 -----
 
-A start command runs the points from ``first_point`` to ``last_point`` in order (none if ``first_point`` is greater). Busy stays set, and ``sweep_done`` waits, until the last direction's values are written to the trace, so the host can read the whole trace as soon as it sees the event. A start while busy is set is ignored. For each point the forward direction comes first if selected, then the reverse direction. Each selected direction is one exchange with the synthesizer, and each rise of ``sweep_step`` asks the synthesizer for the next entry of its frequency list. The synthesizer list therefore holds one entry per selected direction, and ``sweep_dir`` tells it which port drives the stimulus.
+A start command runs the points from ``first_point`` to ``last_point`` in order. A start with ``first_point`` greater than ``last_point`` measures nothing and raises ``sweep_done`` at once. Busy stays set, and ``sweep_done`` waits, until the last direction's values are written to the trace, so the host can read the whole trace as soon as it sees the event. A start while busy is set is ignored. For each point the forward direction comes first if selected, then the reverse direction. Each selected direction is one exchange with the synthesizer, and each rise of ``sweep_step`` asks the synthesizer for the next entry of its frequency list. The synthesizer list therefore holds one entry per selected direction, and ``sweep_dir`` tells it which port drives the stimulus.
 
 Handshake
 ~~~~~~~~~
@@ -147,7 +147,7 @@ Handshake
 4. The chip settles and measures (below), then lowers ``sweep_step`` after the last dwell sample.
 5. The synthesizer lowers ``sweep_lock`` in answer. The next exchange begins at step 1.
 
-``sweep_dir`` changes only while ``sweep_step`` and the synchronized ``sweep_lock`` are both low. ``sweep_lock`` passes a two-flop synchronizer at its pad, so the chip sees a change within three ``clk`` cycles. Each wait in steps 1 and 3 ends with the event ``lock_timeout`` after the time set by ``lock_timeout``: the sweep then ends, ``sweep_step`` falls and busy clears, and no trace slot is written for that direction.
+``sweep_dir`` changes only while ``sweep_step`` and the synchronized ``sweep_lock`` are both low. ``sweep_lock`` passes a two-flop synchronizer at its pad, so the chip sees a change within three ``clk`` cycles. A ``sweep_lock`` level that lasts less than one ``clk`` cycle may be missed. Each wait in steps 1 and 3 ends with the event ``lock_timeout`` after the time set by ``lock_timeout``: the sweep then ends, ``sweep_step`` falls and busy clears, and no trace slot is written for that direction.
 
 If ``sweep_lock`` falls while ``sweep_step`` is high and settling runs, the chip raises ``lock_lost_settle``, waits for ``sweep_lock`` to rise again (with the time-out) and starts settling afresh. If it falls during the dwell, the chip raises ``lock_lost_dwell``, writes the flag code for a lost lock into both trace slots of the direction, lowers ``sweep_step`` and goes on.
 
@@ -161,7 +161,7 @@ The IF is restricted to multiples of fs/16, so each block spans whole periods of
 Dwell
 ~~~~~
 
-The dwell starts with the sample set that follows the last set of the settled block, and lasts ``dwell`` sets. No set is discarded between the two, so the settle latency (from the core taking the block's last set to its taking the first dwell set) is one set interval, two or three ``clk`` cycles. LATENCY keeps the worst settle latency.
+The dwell starts with the sample set that follows the last set of the settled block, and lasts ``dwell`` sets. No set is discarded between the two, so the settle latency (from the core taking the block's last set to its taking the first dwell set) is one set interval (two or three ``clk`` cycles with ``adc_clk`` at 50 MHz). LATENCY keeps the worst settle latency.
 
 At the end of the dwell the chip lowers ``sweep_step`` and corrects the direction. Both corrected values of the direction are written to the trace within 120 ``clk`` cycles of the core taking the dwell's last set. LATENCY keeps the worst write latency, counted between those two cycles.
 
@@ -299,6 +299,8 @@ Frame cut short                                 a write is not done; a read's si
 ADC reset alone                                 see Resets
 Engine reset alone                              see Resets
 ``spi_cs_n`` high during a frame                ends the frame only; a request already passed completes
+Event raised in the cycle of a W1C write that   the bit stays set
+clears it
 =============================================== ====================================================================
 
 Resets
@@ -306,6 +308,6 @@ Resets
 
 Engine reset stops the sweep at once: ``sweep_step`` falls, busy clears, and the sequencer, the lane accumulators and the correction engine return to idle. Registers, EVENTS, memories, FIFOs and the NCO keep their state. A correction in progress is abandoned and writes nothing.
 
-ADC reset resets the ADC clock domain and the FIFOs on both sides. The core stops taking sample sets and holds the FIFO read side in reset, resets the ADC domain, and releases the read side only after a synchronized flag shows the write side out of reset with its pointer at zero. STATUS bit 1 is set meanwhile. A direction in progress (waiting for lock, settling or in its dwell) is abandoned and raises ``adc_reset_point``. ``sweep_step`` stays high, and once the FIFOs run again the same direction is settled and measured again without a new exchange. An ADC reset while no sweep runs resets the domain only.
+ADC reset resets the ADC clock domain and the FIFOs on both sides. The core stops taking sample sets and holds the FIFO read side in reset, resets the ADC domain, and releases the read side only after a synchronized flag shows the write side out of reset with its pointer at zero. STATUS bit 1 is set meanwhile. A direction in progress when the ADC reset begins (from its ``sweep_step`` rise: waiting for ``sweep_lock`` to rise, settling or in its dwell) is abandoned and raises ``adc_reset_point``. ``sweep_step`` stays high, and once the FIFOs run again the same direction is settled again from the first or the second set taken, and its wait for ``sweep_lock`` starts again (the time-out counts from then). An ADC reset during step 1 abandons nothing. A direction that reaches step 3 while the ADC reset runs waits for the FIFOs in the same way, without the event. An ADC reset while no sweep runs resets the domain only.
 
-A frame's bit counter and shift register are reset while ``spi_cs_n`` is high, and released by its fall. The request toggle and its held data are reset by ``rst_n`` only, so a frame cut short leaves the SPI side and the core in step.
+A frame's bit counter and shift register are reset while ``spi_cs_n`` is high, and released by its fall once the port is ready after ``rst_n``. The port becomes ready up to two ``clk`` cycles after a fall, so a frame whose first rising ``spi_sclk`` edge finds the frame logic still in reset stays in reset until ``spi_cs_n`` rises, and is ignored whole. The request toggle and its held data are reset by ``rst_n`` only, so a frame cut short leaves the SPI side and the core in step.
