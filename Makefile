@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/hammerhead.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: func-ir func-ir-bad shift-ir shift-ir-bad hold-buffers hold-buffers-bad top-layer top-layer-bad group-offsets group-offsets-bad
+.PHONY: func-ir func-ir-bad shift-ir shift-ir-bad hold-buffers hold-buffers-bad top-layer top-layer-bad group-offsets group-offsets-bad scan-enable scan-enable-bad
 .PHONY: region-density ci model-test cases cases-check bench mutants verify early check-floorplan check-floorplan-bad scan-sim scan-sim-bad four-state four-state-bad signoff
 
 # MODEL
@@ -108,6 +108,18 @@ group-offsets: $(FINAL_ODB) $(FINAL_SPEF)
 group-offsets-bad: $(FINAL_ODB) $(FINAL_SPEF)
 	tests/group_offsets_bad.sh $(FINAL_ODB) $(FINAL_SPEF)
 
+# The scan_en network at slow against the time that the tester holds clk low
+# after scan_en changes.
+SCAN_ENABLE_WAIT = 10.0
+
+scan-enable: $(FINAL_ODB) $(FINAL_SPEF)
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=constraints/scan_enable.sdc CLOCK_LOW=$(SCAN_ENABLE_WAIT) \
+	  CORNER_LIBS="$(PLATFORM_LIB)/sg13g2_stdcell_$(word 1,$(CORNER_slow)).lib $(call corner_libs,slow)" \
+	  openroad -exit -no_splash -threads 1 scripts/scan_enable.tcl
+
+scan-enable-bad: $(FINAL_ODB) $(FINAL_SPEF)
+	tests/scan_enable_bad.sh $(FINAL_ODB) $(FINAL_SPEF)
+
 # Placed cell area and density of each floorplan region.
 region-density: $(RESULTS)/3_place.odb
 	ODB=$< openroad -exit -no_splash -threads 1 scripts/region_density.tcl
@@ -129,7 +141,7 @@ ci:
 # SIGN-OFF
 # The whole run on the GDS that make builds, then the project's own checks.
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECKS = check-floorplan scan-sim four-state func-ir shift-ir hold-buffers top-layer group-offsets
+OWN_CHECKS = check-floorplan scan-sim four-state func-ir shift-ir hold-buffers top-layer group-offsets scan-enable
 
 signoff: gds
 	status=0; \
