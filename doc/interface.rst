@@ -310,4 +310,4 @@ Engine reset stops the sweep at once: ``sweep_step`` falls, busy clears, and the
 
 ADC reset resets the ADC clock domain and the FIFOs on both sides. The core stops taking sample sets and holds the FIFO read side in reset, resets the ADC domain, and releases the read side only after a synchronized flag shows the write side out of reset with its pointer at zero. STATUS bit 1 is set meanwhile. A direction in progress when the ADC reset begins (from its ``sweep_step`` rise: waiting for ``sweep_lock`` to rise, settling or in its dwell) is abandoned and raises ``adc_reset_point``. ``sweep_step`` stays high, and once the FIFOs run again the same direction is settled again from the first or the second set taken, and its wait for ``sweep_lock`` starts again (the time-out counts from then). An ADC reset during step 1 abandons nothing. A direction that reaches step 3 while the ADC reset runs waits for the FIFOs in the same way, without the event. An ADC reset while no sweep runs resets the domain only.
 
-A frame's bit counter and shift register are reset while ``spi_cs_n`` is high, and released by its fall once the port is ready after ``rst_n``. The port becomes ready up to two ``clk`` cycles after a fall, so a frame whose first rising ``spi_sclk`` edge finds the frame logic still in reset stays in reset until ``spi_cs_n`` rises, and is ignored whole. The request toggle and its held data are reset by ``rst_n`` only, so a frame cut short leaves the SPI side and the core in step.
+A frame's bit counter and shift register are reset while ``spi_cs_n`` is high, and released by its fall once the port is ready after ``rst_n``. The port becomes ready at a ``clk`` edge at which the synchronized ``spi_cs_n`` reads high, which can be up to two cycles after the pin fell. A frame whose first rising ``spi_sclk`` edge finds the frame logic still in reset therefore stays in reset until ``spi_cs_n`` rises, and is ignored whole. The request toggle and its held data are reset by ``rst_n`` only, so a frame cut short leaves the SPI side and the core in step.

@@ -296,6 +296,7 @@ module hh_tb;
     bit          host_quick = 1'b0;
     int          host_request = 0;
     int          host_done = 0;
+    real         host_lead = SPI_HALF;   // spi_cs_n fall to the first spi_sclk rise
 
     task automatic spi_frame(input logic [47:0] out_bits, input int count, output logic [47:0] in_bits,
                              input bit quick_end = 1'b0);
@@ -315,7 +316,7 @@ module hh_tb;
             host_in = '0;
             spi_cs_n = 1'b0;
             spi_mosi = host_out[47];
-            #(SPI_HALF);
+            #(host_lead);
             for (int i = 0; i < host_count; i++) begin
                 if (i == spi_hold_bit) begin
                     spi_holding = 1'b1;
@@ -1625,6 +1626,7 @@ module hh_tb;
         logic [63:0] word;
         logic [31:0] high;
         logic [6:0]  unlisted [8];
+        int          taken;
 
         // first frame after reset is a read
         chip_reset();
@@ -1842,6 +1844,62 @@ module hh_tb;
         reg_write(REG_IRQ_ENABLE, 32'h0000_00FF);
         #200.0;
         expect_reg(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after a frame started 100 ns after rst_n");
+
+        // frame cut by rst_n, clocked on to 72 bits
+        fork
+            spi_frame({1'b0, REG_SWEEP, 32'h0000_0000, 8'h00}, 72, bits);
+            begin
+                #100.0;
+                rst_n = 1'b0;
+                #1000.0;
+                rst_n = 1'b1;
+            end
+        join
+        reset_shadows();
+        new_epoch();
+        #200.0;
+        expect_reg(REG_SWEEP, SWEEP_RESET, "SWEEP after a write frame cut by rst_n");
+
+        // frames started 140 to 160 ns after rst_n, the first spi_sclk rise 11 ns after spi_cs_n
+        // rst_n rises 9 ns after a clk edge every time, which puts the frame logic's release about 166 ns
+        // after the rise, so the steps cross frames ignored, frames whose first edge finds the frame logic
+        // still in reset, and frames taken. The middle ones must be ignored whole: counted from the second
+        // edge, this read decodes as a write of zero to SWEEP.
+        taken = 0;
+        for (int step = 0; step <= 40; step++) begin
+            real start;
+            start = 140.0 + 0.5 * real'(step);
+            rst_n = 1'b0;
+            #1000.0;
+            @(posedge clk);
+            #9.0;
+            rst_n = 1'b1;
+            reset_shadows();
+            #(start);
+            host_lead = 11.0;
+            spi_frame({1'b1, REG_CONFIG, 40'h0}, 48, bits);
+            host_lead = SPI_HALF;
+            if (bits[31:0] === CONFIG_RESET)
+                taken++;
+            else if (bits[31:0] !== 32'd0)
+                fail($sformatf("CONFIG read 0x%08h in a frame started %0.1f ns after rst_n, expected 0x%08h or zero",
+                               bits[31:0], start, CONFIG_RESET));
+            expect_reg(REG_SWEEP, SWEEP_RESET, $sformatf("SWEEP after a CONFIG read started %0.1f ns after rst_n", start));
+        end
+        note($sformatf("frames started 140 to 160 ns after rst_n: %0d of 41 taken", taken));
+
+        // frame started 200 ns after rst_n
+        rst_n = 1'b0;
+        #1000.0;
+        rst_n = 1'b1;
+        reset_shadows();
+        new_epoch();
+        #200.0;
+        host_lead = 11.0;
+        spi_frame({1'b1, REG_CONFIG, 40'h0}, 48, bits);
+        host_lead = SPI_HALF;
+        if (bits[31:0] !== CONFIG_RESET)
+            fail($sformatf("CONFIG read 0x%08h in a frame started 200 ns after rst_n", bits[31:0]));
 
         // first frame in the first allowed window is a write
         chip_reset();
@@ -2161,20 +2219,46 @@ module hh_tb;
             fail("the engine reset frame was held too late for the correction");
         sweep_running = 1'b0;
         #2000.0;
-        expect_reg(REG_STATUS, {6'd0, exchange_list[target], 16'd0}, "STATUS after an engine reset in a correction");
+        // The engine reset lands after the next exchange has begun at step 1, so STATUS shows that one.
+        if (target + 1 >= exchange_total)
+            fail("resets: no exchange follows the one corrected at the engine reset");
+        expect_reg(REG_STATUS, {6'd0, exchange_list[target + 1], 16'd0}, "STATUS after an engine reset in a correction");
         check_measured("after an engine reset in a correction");
 
         // ADC reset while idle
         reg_write(REG_COMMAND, {28'd0, COMMAND_ADC_RESET});
         new_epoch();
         reg_read(REG_STATUS, value);
-        if ((value & 32'hFFFF_FFFD) !== {6'd0, exchange_list[target], 16'd0})
+        if ((value & 32'hFFFF_FFFD) !== {6'd0, exchange_list[target + 1], 16'd0})
             fail($sformatf("STATUS 0x%08h right after an idle ADC reset", value));
         check_events("idle ADC reset");
         clear_events(EVENT_MASK);
 
-        // remaining points
+        // remaining points, with an ADC reset in the wait for the lock to fall
+        // adc_clk stops so that the reset outlasts step 1 and the step rise, and the next direction waits
+        // for the FIFOs in step 3. That direction was not in progress when the reset began, so no
+        // adc_reset_point. The release delay is taken at the step fall, so it is set before.
+        synth_release_ns = 32'd4000;
         start_sweep();
+        wait_done(0);
+        #500.0;
+        adc_enable = 1'b0;
+        #100.0;
+        exchange_outcome[1] = OUTCOME_UNTIMED;
+        reg_write(REG_COMMAND, {28'd0, COMMAND_ADC_RESET});
+        new_epoch();
+        synth_release_ns = 32'd100;
+        if (!sweep_lock || exchange_count != 1)
+            fail("resets: the lock fell before the ADC reset in step 1");
+        written = $realtime;
+        while (exchange_count == 1 && $realtime - written < 5000.0)
+            @(posedge clk);
+        #300.0;
+        reg_read(REG_STATUS, value);
+        if (value[1:0] !== 2'b11 || {value[25], value[24:16]} !== exchange_list[1] || value[15:2] != 0)
+            fail($sformatf("STATUS 0x%08h after the step rise with an ADC reset from step 1", value));
+        adc_enable = 1'b1;
+        check_events("ADC reset in the wait for the lock to fall", 1'b0);
         wait_sweep_end(1500.0, "sweep after the engine resets");
         check_measured("sweep after the engine resets");
         check_latency("sweep after the engine resets");
@@ -2353,7 +2437,8 @@ module hh_tb;
             fail($sformatf("lock time-out in the fall wait after %0.1f cycles, expected 512", elapsed / clk_period));
         if (exchange_count != 1)
             fail("a step rose while the lock was still high");
-        expect_reg(REG_STATUS, {6'd0, exchange_list[0], 16'd0}, "STATUS after the fall wait timed out");
+        // the time-out ends the next exchange in its step 1
+        expect_reg(REG_STATUS, {6'd0, exchange_list[1], 16'd0}, "STATUS after the fall wait timed out");
         sweep_running = 1'b0;
         check_events("lock time-out in the fall wait");
         clear_events(EVENT_MASK);
@@ -2518,18 +2603,37 @@ module hh_tb;
         clear_events(EVENT_MASK);
 
         // ADC reset and start in one write, from idle
-        // The ADC reset acts first while no sweep runs, but the new first direction may still find it
-        // in progress, so adc_reset_point is let pass.
-        set_range(0, 1);
-        plan_sweep();
-        new_epoch();
-        allow(EV_ADC_RESET);
-        sweep_running = 1'b1;
-        reg_write(REG_COMMAND, {28'd0, COMMAND_ADC_RESET | COMMAND_START});
-        wait_sweep_end(500.0, "sweep started with an ADC reset");
-        check_measured("sweep started with an ADC reset");
-        check_events("sweep started with an ADC reset");
-        clear_events(EVENT_MASK);
+        // The ADC reset acts first while no sweep runs, and it is still running when the new direction
+        // reaches its lock wait about ten clk cycles later. That direction waits for the FIFOs but was not
+        // in progress when the reset began, so adc_reset_point must stay clear. How long the reset lasts
+        // depends on the adc_clk phase against clk, so adc_clk is stopped and restarted 2.5 ns further
+        // from the clk edge that starts the frame each time, over a whole adc_clk period.
+        set_range(2, 2);
+        write_irq_enable(32'h0000_03FF);
+        synth_tune_ns = 32'd100;
+        for (int phase = 0; phase < 8; phase++) begin
+            string what;
+            what = $sformatf("sweep started with an ADC reset, adc_clk %0.1f ns after clk", 2.5 * real'(phase));
+            plan_sweep();
+            new_epoch();
+            exchange_outcome[0] = OUTCOME_UNTIMED;
+            sweep_running = 1'b1;
+            adc_enable = 1'b0;
+            #(adc_period());
+            @(posedge clk);
+            fork
+                reg_write(REG_COMMAND, {28'd0, COMMAND_ADC_RESET | COMMAND_START});
+                begin
+                    #(2.5 * real'(phase));
+                    adc_enable = 1'b1;
+                end
+            join
+            wait_sweep_end(100.0, what);
+            check_events(what);
+            clear_events(EVENT_MASK);
+        end
+        synth_tune_ns = 32'd300;
+        write_irq_enable(32'h0001_03FF);
 
         // LOST saturates: over 140000 sets at 10 ns, of which the core takes at most 72200
         adc_period_ps = 32'd10000;
@@ -2603,6 +2707,31 @@ module hh_tb;
         clear_events(EVENT_MASK);
         synth_tune_ns = 32'd300;
         synth_release_ns = 32'd100;
+
+        // STATUS in step 1: a point with both directions, then one forward only
+        // The lock stays high 4 us after each step fall, and STATUS is read 1.5 us into that wait. The
+        // next exchange has begun by then, so STATUS shows its point and direction while sweep_dir still
+        // holds the last one.
+        table_seek(473);
+        table_write(32'hC100_0040);
+        table_write(32'h4100_0020);
+        synth_tune_ns = 32'd100;
+        synth_release_ns = 32'd4000;
+        single_sweep(473, 474);
+        for (int e = 0; e < 2; e++) begin
+            string what;
+            what = $sformatf("STATUS in step 1 after point %0d direction %0d", exchange_list[e][8:0], exchange_list[e][9]);
+            wait_done(e);
+            #1500.0;
+            expect_reg(REG_STATUS, {6'd0, exchange_list[e + 1], 14'd0, 2'b01}, what);
+            if (!sweep_lock || exchange_count != e + 1)
+                fail($sformatf("%s: the lock fell before the read", what));
+        end
+        wait_sweep_end(100.0, "STATUS in step 1");
+        synth_tune_ns = 32'd300;
+        synth_release_ns = 32'd100;
+        check_events("STATUS in step 1");
+        clear_events(EVENT_MASK);
 
         // ADC clock at 60 ns: the settle latency is still one set interval. Each sweep has one direction, so
         // with sweep_done alone on irq the pins time every write, and LATENCY must equal them.
