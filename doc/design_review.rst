@@ -18,7 +18,7 @@ Plan review
    * - R1
      - The shift offsets turn every functional path between groups into a hold path, because the kit's scan flops check D and its clock gates check GATE whatever the scan enable. A configuration bit from group 0 into group 2 needs more hold delay at slow than a ``func`` cycle leaves for setup, and padding the 384-bit accumulation bus across one boundary alone costs 3 to 7% of cell area.
      - high
-     - False paths in the shift constraints from each group's clock to the D and GATE pins of the other groups, with the reason written. Chain and ``scan_en`` paths stay timed, no chain leaves its group, the scan output registers are clocked apart, and hold is budgeted from ``func`` and ``capture``.
+     - False paths in the shift constraints from each group's clock to the D and GATE pins of the other groups, with the reason written. Chain paths stay timed, the ``scan_en`` network is timed at slow in a view of its own, no chain leaves its group, the scan output registers are clocked apart, and hold is budgeted from ``func`` and ``capture``.
      - Scan shift simulation with random functional inputs, CI scan check, shift-mode STA at fast and slow with no cross-group hold path.
    * - R2
      - After a point ``sweep_lock`` was still high, so the sequencer took the old lock three cycles after raising ``sweep_step``, settled on the old tone in about 0.75 us and measured the dwell at the wrong frequency. A second step with ``sweep_step`` already high gave the synthesizer no edge.

@@ -191,6 +191,7 @@ Both test pins are static levels for the whole of a mode. Every flop is a scan f
 The tester must follow these rules:
 
 * ``clk`` is held low for at least 25 ns before ``scan_en`` changes. The group muxes follow ``scan_en``, and they must switch while both of their inputs are low, or a clock pulse is cut. On route-8's database the delayed clock of group 2 falls at its mux 19.88 ns after ``clk`` falls at the pin, at slow, which leaves 5.12 ns of the 25 ns (group 1: 10.92 ns, 14.08 ns left). ``make group-offsets`` checks this at slow without counting the ``scan_en`` path to the mux, which only adds margin.
+* ``clk`` stays low for at least 10 ns after ``scan_en`` changes, so that the change reaches the group mux selects, the delay line gates and every SCE pin before the next rising edge. On route-9's database the ``scan_en`` network needs 6.18 ns at slow with OCV, counting the setup time of the SCE pins (``make scan-enable``).
 * The functional inputs (``spi_mosi``, ``spi_cs_n``, ``sweep_lock``, ``rst_n`` and the ADC pins that are not scan inputs) are held still in shift and capture, with ``rst_n`` high.
 * The SRAMs take ``test_mode`` into their enable and are idle in both test modes, so scan does not test them.
 

@@ -109,7 +109,7 @@ The chains follow these rules:
 * Negative-edge flops (ADC capture, SPI output) head their chains.
 * SRAMs take ``test_mode`` into their enable, so they are idle in test modes and their pin checks drop out through the Liberty conditions.
 
-The kit's scan flops check D, and its clock gates check GATE, whatever the scan enable. In shift every functional path from one group into another would be a hold path of 3 to 17 ns, which no repair can close without breaking ``func`` setup. The shift constraints therefore declare false paths from each group's clock to the D and GATE pins of the other groups, because ``scan_en`` high selects the scan input and opens every gate. Chain paths and ``scan_en`` paths stay timed. The scan shift simulation, run with random data on every functional input, is the check behind this exception.
+The kit's scan flops check D, and its clock gates check GATE, whatever the scan enable. In shift every functional path from one group into another would be a hold path of 3 to 17 ns, which no repair can close without breaking ``func`` setup. The shift constraints therefore declare false paths from each group's clock to the D and GATE pins of the other groups, because ``scan_en`` high selects the scan input and opens every gate. Chain paths stay timed. Every mode holds ``scan_en`` by case analysis, so its own network is timed in a view of its own (see Delay lines). The scan shift simulation, run with random data on every functional input, is the check behind this exception.
 
 Delay lines
 ~~~~~~~~~~~
@@ -130,6 +130,8 @@ group 2 offset                7.0 to 7.3 ns        15.9 to 17.3 ns
 The cells slow down 2.3 times from fast to slow. Thirteen cells would give 3.07 ns at fast after the early derate, too close to the 3 ns minimum, so we use fourteen.
 
 Each group mux is a plain ``sg13g2_mux2_1`` whose select follows ``scan_en``. The tester must hold ``clk`` low for at least 25 ns before ``scan_en`` changes. Group 2's last falling edge reaches its mux at most 19.0 ns after ``clk`` falls at the pin (slow, with OCV), so the mux switches while both its inputs are low and no pulse is cut. The same margin covers the gate at the input of each line.
+
+After a change, ``scan_en`` must reach the three group mux selects, the two line gates and the SCE pin of every scan flop and clock gate before the next rising ``clk`` edge, or a group gets a cut pulse and a second edge from its line, or a capture pulse is taken as a shift. ``constraints/scan_enable.sdc`` holds only ``test_mode``, and ``make scan-enable`` applies the tester's wait as a max delay from the pin, without clock latency, at slow with OCV. The wait needed at an SCE pin is its arrival plus its setup time, and at a select or line gate its arrival. We ask the tester for 10 ns of ``clk`` low after each change. On run route-9 the network needs 6.18 ns (scan flop SCE), 5.82 ns at the clock gates and 5.42 ns at the selects and line gates.
 
 Scan output strobe
 ~~~~~~~~~~~~~~~~~~
