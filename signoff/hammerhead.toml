@@ -115,6 +115,12 @@ from = ["u_core.port_ready"]
 reason = "port_ready rises once after reset and holds the frame logic in reset until then, and a frame whose first rising spi_sclk edge finds that reset still on stays in reset until spi_cs_n rises"
 
 [[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["out_spi_miso", "u_core.u_spi.bit_count", "u_core.u_spi.command", "u_core.u_spi.frame_refused", "u_core.u_spi.shift"]
+reason = "spi_cs_n moves only while spi_sclk is low and still, and its paths into the frame logic are timed against spi_sclk as setup and recovery with its input delay; the clk domain takes it through the synchronizer below"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["spi_cs_n", "sweep_lock"]
 reason = "outside pins, each taken by a two-flop synchronizer"
