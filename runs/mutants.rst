@@ -95,3 +95,5 @@ After the power changes
     PASS  mutants      4 of 4 items passed, 518 s
 
 The draw moves with the edited expressions. It now catches 26 of 30 in all and 18 of 20 in control, with 100% of lines and 99.07% of branches covered. The survivors are the ones above under new numbers: 12, 17 (18 above), 21 and 27 in all, and 90 and 103 (102 above) in control. No. 109 is no longer drawn. The new enables drew no mutant that survived. In CI's run at ec4c7a3 the proof of no. 110 (109 above) did not end in time either, which gives 17 of 20 in control there, still above the bar of 14.
+
+On the RTL of 5683a85 with the bench of c56f52f (``make verify``, and again in route-9's whole run) the draw catches 26 of 30 in all and 18 of 20 in control, with 100% of lines and 98.71% of branches covered. The survivors are the same six under new numbers: 12, 17, 21 and 27 in all, and 91 (90 above) and 104 (102 above) in control. The branch figure fell because the two new test-mode arms in ``hh_spi`` (``cs_rst_n`` and ``frame_rst_n`` under ``test_mode``) are never taken by the bench, which runs in ``func`` only; ``coverage/uncovered.txt`` lists seven branches in all.

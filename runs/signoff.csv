@@ -2,16 +2,16 @@ name,figure,value
 hammerhead,bench_lost_samples,0
 hammerhead,bench_settle_latency_cycles,3
 hammerhead,bench_write_latency_cycles,100
-hammerhead,cell_area_um2,1.28588e+06
-hammerhead,core_area_um2,6.17249e+06
-hammerhead,die_area_um2,1.01506e+07
-hammerhead,excepted_endpoints,8663
-hammerhead,exceptions,28
-hammerhead,hold_slack_ns,0.075403
+hammerhead,cell_area_um2,1.28081e+06
+hammerhead,core_area_um2,6.17011e+06
+hammerhead,die_area_um2,1.01442e+07
+hammerhead,excepted_endpoints,8636
+hammerhead,exceptions,29
+hammerhead,hold_slack_ns,0.04773
 hammerhead,max_delays_ns,48.416
 hammerhead,period_ns,9.708
-hammerhead,power_mw,51.0795
-hammerhead,setup_slack_ns,0.014801
-hammerhead,synth_cells,106169
-hammerhead,timed_endpoints,48036
-hammerhead,wire_length_um,6.0886e+06
+hammerhead,power_mw,23.7074
+hammerhead,setup_slack_ns,-0.31111
+hammerhead,synth_cells,105086
+hammerhead,timed_endpoints,48143
+hammerhead,wire_length_um,5.97187e+06
