@@ -86,7 +86,11 @@ Own checks
     GROUP OFFSETS PASS: steps 8.93 and 8.57 ns, at least 0 ns; mux margins 14.19 and 5.20 ns with clk low 25.0 ns before scan_en changes
     SCAN ENABLE PASS: clk must stay low 6.176 ns after scan_en changes (_194524_/SCE), tester waits 10.0 ns
 
-``func-ir`` at 64 points and ``shift-ir`` had not ended when this record was written.
+``shift-ir`` gave::
+
+    SHIFT IR PASS: VDD 11.14 mV (0.93%), VSS 11.44 mV (0.95%) at 1.25 times the peak window (87.64 mW), limit 2% of 1.2 V
+
+``func-ir`` at 64 points had not ended when this record was written.
 
 The bad-input twins of ``check-floorplan``, ``four-state``, ``scan-sim``, ``hold-buffers``, ``top-layer``, ``group-offsets`` and ``scan-enable`` ran on route-9's database and caught every case (``BAD INPUTS PASS`` each). Those of ``func-ir`` and ``shift-ir`` were not run on route-9.
 

@@ -41,7 +41,7 @@ The design is not signed off, since only SIGNOFF PASS counts.
 | `scan_en` network, slow | reaches every pin it controls within the tester's 10 ns of `clk` low after a change | 6.18 ns at a scan flop SCE (clock gates 5.82, group mux selects 5.42), `make scan-enable` | not measured |
 | Static IR drop, func, 1.25 x peak | 2% per rail | not measured: the whole sweep did not finish, and the 64-point run had not ended when this was written | VDD 0.98%, VSS 0.76% over the whole 512-point sweep (61.17 mW, route-8 rebuilt) |
 | Static IR drop, func workload | 1.6% at the workload's power | 0.28% at 23.707 mW (`signoff` ir) | 0.44% at 51.08 mW |
-| Static IR drop, shift, 1.25 x peak | 2% per rail | not measured: the run had not ended when this was written | VDD 0.88%, VSS 0.72% (93.90 mW) |
+| Static IR drop, shift, 1.25 x peak | 2% per rail | VDD 0.93%, VSS 0.95% (peak window 87.64 mW, estimate), `make shift-ir` | VDD 0.88%, VSS 0.72% (93.90 mW) |
 | Hold buffers | under 8% of cell area | 2.89% (2,267 delay cells), `make hold-buffers` | 1.61% |
 | Shift groups | a third of the flops within one, none above 40% | 2,550 / 2,550 / 2,550 (33.3% each), `make check-floorplan` | 2,547 / 2,547 / 2,547 |
 | Scan chains | six, equal within one flop | 1,275 flops each; the shift simulation passes on the final netlist (11,719,800 flop states), `make scan-sim` | 1,273 or 1,274 flops |
