@@ -90,15 +90,26 @@ Own checks
 
     SHIFT IR PASS: VDD 11.14 mV (0.93%), VSS 11.44 mV (0.95%) at 1.25 times the peak window (87.64 mW), limit 2% of 1.2 V
 
-``func-ir`` at 64 points had not ended when this record was written.
+and ``make func-ir FUNC_IR_POINTS=64``::
 
-The bad-input twins of ``check-floorplan``, ``four-state``, ``scan-sim``, ``hold-buffers``, ``top-layer``, ``group-offsets`` and ``scan-enable`` ran on route-9's database and caught every case (``BAD INPUTS PASS`` each). Those of ``func-ir`` and ``shift-ir`` were not run on route-9.
+    FUNC IR PASS: VDD 9.15 mV (0.76%), VSS 7.68 mV (0.64%) at 1.25 times the peak window (33.24 mW), limit 2% of 1.2 V
+
+Both rest on the typical Liberty and are estimates. The whole-sweep figure remains that of route-8's rebuilt database (VDD 0.98%, VSS 0.76% at 61.17 mW).
+
+The bad-input twins of ``check-floorplan``, ``four-state``, ``scan-sim``, ``hold-buffers``, ``top-layer``, ``group-offsets`` and ``scan-enable`` ran on route-9's database and caught every case (``BAD INPUTS PASS`` each), and so did ``shift-ir-bad`` on the dump of the shift run above. ``func-ir-bad`` on the 64-point dump first missed its weak-grid case::
+
+    FAIL weak               the check did not fail as expected (exit 0)
+
+The case removes the TopMetal2 VDD stripes and doubled the TopMetal1 sheet resistance, which at the func peak of route-8 (60 mW) crossed 2%, but not at route-9's 33 mW. It now takes eight times the resistance, and the twin caught every case::
+
+    PASS weak               removed 33 VDD stripes, TopMetal1 at 0.168 ohm/sq: FUNC IR FAIL: VDD 33.74 mV (2.81%), VSS 12.37 mV (1.03%) at 1.25 times the peak window (31.77 mW)
+    BAD INPUTS PASS
 
 Not run or not checked
 ----------------------
 
 * The hand-off views were not rebuilt from route-9. Release 1.0.1's views stay route-8's.
-* ``func-ir`` over the whole sweep did not finish, and ``make signoff`` did not reach its end; the func IR figure rests on 64 of the 512 points.
+* ``func-ir`` over the whole sweep did not finish, and ``make signoff`` did not reach its end; route-9's func IR figure rests on 64 of the 512 points.
 * The kit's ``antenna.drc`` deck was not run on route-9.
 * The setup miss and the capacitance pin were not repaired on the routed database.
 * The whole run's ``crossings`` and ``slack`` figures are those of the configuration of c56f52f; the items' figures with the fixes come from the ``--only`` run above.

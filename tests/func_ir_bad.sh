@@ -40,9 +40,10 @@ fi
 
 # INPUT EDITS
 # weak grid: the VDD stripes on TopMetal2 are taken out of the core grid and
-# TopMetal1 gets twice its sheet resistance, as if its straps were half as
-# wide. Removing the TopMetal2 stripes alone leaves the func peak right at the
-# limit, and removing TopMetal1 straps cuts rows off the grid.
+# TopMetal1 gets eight times its sheet resistance, as if its straps were an
+# eighth as wide. With the gated clocks the func peak is about 33 mW, and twice
+# the resistance left the drop under the limit. Removing TopMetal1 straps
+# would cut rows off the grid.
 # garbled dump: one value change of the dump cannot be read.
 cat > "$work/weaken.tcl" <<'EOF'
 read_db $::env(EDIT_INPUT)
@@ -63,7 +64,7 @@ foreach swire [[$block findNet VDD] getSWires] {
   }
 }
 set layer [[ord::get_db_tech] findLayer TopMetal1]
-$layer setResistance [expr { 2 * [$layer getResistance] }]
+$layer setResistance [expr { 8 * [$layer getResistance] }]
 puts "removed $removed VDD stripes, TopMetal1 at [$layer getResistance] ohm/sq"
 write_db $::env(EDIT_OUTPUT)
 EOF

@@ -39,7 +39,7 @@ The design is not signed off, since only SIGNOFF PASS counts.
 | Shift group offsets (R9) | at least 3 ns a step at fast | 3.88 and 3.71 ns (slow 8.93 and 8.57 ns), `make group-offsets` | 3.80 and 3.64 ns |
 | Group mux switching, slow | last delayed pulse gone within the 25 ns of `clk` low before `scan_en` changes | group 2 falls at its mux 19.80 ns after `clk`, 5.20 ns to spare (group 1 14.19 ns) | 5.12 ns to spare |
 | `scan_en` network, slow | reaches every pin it controls within the tester's 10 ns of `clk` low after a change | 6.18 ns at a scan flop SCE (clock gates 5.82, group mux selects 5.42), `make scan-enable` | not measured |
-| Static IR drop, func, 1.25 x peak | 2% per rail | not measured: the whole sweep did not finish, and the 64-point run had not ended when this was written | VDD 0.98%, VSS 0.76% over the whole 512-point sweep (61.17 mW, route-8 rebuilt) |
+| Static IR drop, func, 1.25 x peak | 2% per rail | VDD 0.76%, VSS 0.64% over 64 of the 512 points (peak window 33.24 mW, estimate), `make func-ir FUNC_IR_POINTS=64`; the whole sweep did not finish | VDD 0.98%, VSS 0.76% over the whole 512-point sweep (61.17 mW, route-8 rebuilt) |
 | Static IR drop, func workload | 1.6% at the workload's power | 0.28% at 23.707 mW (`signoff` ir) | 0.44% at 51.08 mW |
 | Static IR drop, shift, 1.25 x peak | 2% per rail | VDD 0.93%, VSS 0.95% (peak window 87.64 mW, estimate), `make shift-ir` | VDD 0.88%, VSS 0.72% (93.90 mW) |
 | Hold buffers | under 8% of cell area | 2.89% (2,267 delay cells), `make hold-buffers` | 1.61% |
@@ -68,7 +68,7 @@ Closed:
 - Full RTL at LANES=2, chosen at the first synthesis (`runs/first_synthesis.rst`).
 - Self-checking top-level testbench of seven tests in twelve runs, with checks for each of the three faults mended in 5683a85 that fail on the RTL before it. Its figures come from monitors on the pins, and the chip's LOST and LATENCY registers must agree with them.
 - Power on the workload run at 23.707 mW against the 45.97 mW target (`runs/route_9.rst`, `runs/power_route8.rst`, `runs/power_1.rst`).
-- On route-9: hold in every mode and corner, setup in shift, clock slew and port skew, DRC, LVS, equivalence, gate-level bench, crossings with the entries of 731e90e, and the own checks of the table. The bad-input twins of every own check but `func-ir` and `shift-ir` were run again on route-9's database and caught each case; those two last ran on route-8's.
+- On route-9: hold in every mode and corner, setup in shift, clock slew and port skew, DRC, LVS, equivalence, gate-level bench, crossings with the entries of 731e90e, and the own checks of the table. The bad-input twin of every own check was run again on route-9's database and caught each case. The weak-grid case of `func-ir-bad` no longer failed at route-9's lower power (twice the TopMetal1 resistance left the drop under 2%), so it now takes eight times the resistance (2.81% on route-9).
 - The hand-off of release 1.0.1 (`make handoff HANDOFF_RUN=route-8`): GDS with seal ring and fill, netlists, abstract LEF, Liberty and SPEF per corner, SDC per mode, pinout, chain definitions and both IR reports, each read back once (`runs/handoff_route8.rst`).
 
 Open:
