@@ -76,6 +76,7 @@ Open:
 - Setup at slow in func and capture misses by 0.311 ns on 7 endpoints of route-9. The flow's own timing after the touch-up read +0.038 ns on the same database, and the cause of the gap was not traced. No repair on the routed database has run.
 - `fanout40594`, a `sg13g2_buf_1` that the repair stage inserted, drives 314.8 fF against 300 fF.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes.
+- The func IR check over the whole 512-point sweep did not finish on route-9 (row `func-ir` in `signoff/pending`); 64 points pass, and the whole sweep last passed on route-8's rebuilt database.
 - The hand-off views are route-8's. They have not been rebuilt from route-9.
 - The clock tree misses its own aims: the latest register arrives at 4.66 ns in the groups and 5.12 ns at the far ADC sample registers (aim 3.5 ns), with 379 balance buffers (aim 200), because aligning the ADC branch pads group 0 and the other groups follow it (`runs/tree_trials.rst`).
 - Hold has 48 ps of margin at fast in shift and capture.
@@ -91,7 +92,7 @@ Open:
 
 Required tools, all on the PATH: `signoff` (the project's sign-off command; only its SIGNOFF PASS counts as signed off, and `make top-layer` stands in for its `routing:top_layer` item, see Status), `yosys` with `read_slang`, `verilator`, `openroad`, `python3`, `iverilog`, `jq`, `make`, `klayout` (seal ring and fill) and ImageMagick `convert` (pictures), and the IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`. The flow runs OpenROAD-flow-scripts from `$FLOW_HOME`.
 
-The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests, the case check and the four-state reset check, and then `signoff run --only lock,design,bench,coverage,mutants` alongside the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME, `.ci/run` passed at commit e9ed6b2 in 23 minutes (the commits after it change only `runs/`, the README and `tests/func_ir_bad.sh`, which CI does not run).
+The test command is `make ci`, which `.ci/run` calls after installing missing Debian packages. It runs the reference model's tests, the case check and the four-state reset check, and then `signoff run --only lock,design,bench,coverage,mutants` alongside the flow through detailed placement with its placed-design checks, `signoff run --early` on the placed database, the floorplan and scan target check and its bad-input test. From a clean clone with an empty HOME, `.ci/run` passed at commit e9ed6b2 in 23 minutes (the commits after it change only `runs/`, the README, `tests/func_ir_bad.sh`, which CI does not run, and a row of `signoff/pending`, after which `signoff lock` and `signoff run --only lock,design` passed).
 
 | Command | What it does |
 |---|---|
