@@ -45,7 +45,7 @@ A sample set that finds any of the four FIFOs full is dropped from all four, so 
 Reset
 ~~~~~
 
-``rst_n`` resets every register and every domain. The memories keep their contents. The host must wait at least 200 ns after ``rst_n`` rises before it lowers ``spi_cs_n``. A frame that starts while ``rst_n`` is low, or within 120 ns after it rises, is ignored whole. One that starts between 120 and 200 ns after the rise is either taken or ignored whole, depending on when the core's reset synchronizer releases.
+``rst_n`` resets every register and every domain. The memories keep their contents. The host must wait at least 200 ns after ``rst_n`` rises before it lowers ``spi_cs_n``. A frame that starts while ``rst_n`` is low, or within 120 ns after it rises, is ignored whole. One that starts between 120 and 200 ns after the rise is either taken or ignored whole, depending on when the core's reset synchronizer releases. A frame in progress when ``rst_n`` falls is cut there, and nothing of it is taken after the rise.
 
 SPI
 ---

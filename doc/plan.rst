@@ -81,7 +81,7 @@ Resets
 
 ``rst_n`` enters at an east pad and is synchronized for the core (``u_core_reset_sync``) and for the ADC domain (``u_adc_reset_sync``), with asynchronous assert and synchronous release. Both synchronizers are bypassed to the pin in test mode, so the tester controls reset directly. The core synchronizer drives a buffered tree to about 7,000 flops (estimate), and its release is timed as recovery and removal.
 
-The SPI frame logic (bit counter, shift register) is reset while ``spi_cs_n`` is high or the register port is not ready, and released by the fall of ``spi_cs_n``. The port becomes ready about 170 ns after ``rst_n`` rises, at a ``clk`` edge at which the synchronized ``spi_cs_n`` reads high, which can be up to two cycles after the pin fell. A flop on ``spi_sclk`` (``frame_refused``, cleared while ``spi_cs_n`` is high) is set by a rising edge that finds the frame logic in reset, and holds it in reset until ``spi_cs_n`` rises, so a frame is never released after its first edge. A synchronizer on ``spi_sclk`` would release only after two edges of the first frame, because the clock runs only inside frames. The release is timed as recovery against the first rising ``spi_sclk`` edge. The request toggle and its held data are reset by ``rst_n`` only, so a frame cut short leaves both sides of the handshake in step.
+The SPI frame logic (bit counter, shift register) is reset while ``spi_cs_n`` is high or the register port is not ready, and released by the fall of ``spi_cs_n``. The port becomes ready about 170 ns after ``rst_n`` rises, at a ``clk`` edge at which the synchronized ``spi_cs_n`` reads high, which can be up to two cycles after the pin fell. A flop on ``spi_sclk`` (``frame_refused``, cleared while ``spi_cs_n`` is high) is set by a rising edge that finds the frame logic in reset, and holds it in reset until ``spi_cs_n`` rises, so a frame is not released after its first edge. The one exception is a rise of ``port_ready`` that meets the first rising ``spi_sclk`` edge inside the setup window of ``frame_refused``: the flop can then resolve late and release the frame logic after that edge. A synchronizer on ``spi_sclk`` would release only after two edges of the first frame, because the clock runs only inside frames. The release is timed as recovery against the first rising ``spi_sclk`` edge. The request toggle and its held data are reset by ``rst_n`` only, so a frame cut short leaves both sides of the handshake in step.
 
 Engine reset and ADC reset behave as given under *Resets* in the interface specification. For an ADC reset, ``hh_regs`` stops the pops, holds the FIFO read sides in reset and asserts the ADC domain reset through ``u_adc_reset_sync``. It releases the read sides only when a synchronized flag shows the write sides out of reset with their pointers at zero. The soft reset is masked in test mode.
 
