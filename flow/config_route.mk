@@ -57,6 +57,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
 # stays nominal), and times every mode before and after. Legalization frees
 # the locked cells around a failing cell within each radius in turn (um).
 export ECO_RC_FACTORS = slow 1.12 fast 0.88
+# The placement estimates of the nets that a repair changes are scaled by
+# this factor on top of the corner's, between the median (1.14) and the 90th
+# percentile (1.43) of extraction over estimate on route-9's nets over 40 fF.
+export ECO_ESTIMATE_FACTOR = 1.3
 export ECO_REPORT_SDCS = $(addprefix $(PROJECT_DIR)/constraints/,func.sdc capture.sdc shift.sdc)
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_AREA_LIMIT = 8

@@ -46,13 +46,14 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 ECO_ANTENNA_MARGIN = 20
 
 # Timing is repaired on the routed database, which route_eco.tcl then routes
-# again and fills as 5_3_fillcell.odb. route_touchup.tcl repairs twice more on
-# the extraction of those wires, routes only the nets that it changes and
-# writes 5_4_touchup.odb, which becomes 5_route.odb. On route-7's database the
-# two rounds took func setup from -0.174 to -0.018 ns in the flow's own
-# timing, cleared the slew pins and the SPI register's port skew
-# (runs/route_7.rst).
+# again and fills as 5_3_fillcell.odb. route_touchup.tcl repairs in rounds on
+# the extraction of those wires, up to TOUCHUP_ROUNDS, routes only the nets
+# that it changes and writes 5_4_touchup.odb, which becomes 5_route.odb. On
+# route-7's database two rounds took func setup from -0.174 to -0.018 ns in
+# the flow's own timing, cleared the slew pins and the SPI register's port
+# skew (runs/route_7.rst).
 TOUCHUP_SETUP_MARGIN = 0.1
+TOUCHUP_ROUNDS = 4
 TOUCHUP_LONG_NET_BUFFER = sg13g2_buf_4
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/route.mk \
@@ -61,7 +62,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk $(F
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_3_route_eco \
 	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) ECO_COMMON_TCL=$(abspath $(FLOW_DIR)/scripts/eco_common.tcl)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_touchup.tcl) RUN_LOG_NAME_STEM=5_4_route_touchup \
-	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) TOUCHUP_SETUP_MARGIN=$(TOUCHUP_SETUP_MARGIN) \
+	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) TOUCHUP_SETUP_MARGIN=$(TOUCHUP_SETUP_MARGIN) TOUCHUP_ROUNDS=$(TOUCHUP_ROUNDS) \
 	  TOUCHUP_LONG_NET_BUFFER=$(TOUCHUP_LONG_NET_BUFFER) \
 	  ECO_COMMON_TCL=$(abspath $(FLOW_DIR)/scripts/eco_common.tcl)
 	cp $(RESULTS)/5_4_touchup.odb $@

@@ -35,6 +35,39 @@ proc eco_extract { odb stage } {
   }
 }
 
+# The nets that a repair changes are estimated from placement, and the
+# platform's wire values fall short of the extraction twice over: they carry
+# no corner scaling, and routed nets are longer than their Steiner trees. On
+# route-9's database, nets over 40 fF extracted 1.14 times their placement
+# estimate at the median and 1.43 at the 90th percentile (before corner
+# scaling), and one a221oi_1 net that a pin swap had re-estimated at 30 fF
+# came back at 50 fF and 0.31 ns of setup. Each corner's wire values are
+# therefore scaled by the extraction factor of that corner and by
+# ECO_ESTIMATE_FACTOR. The platform's values are kept from the first call, so
+# that a later round does not scale them again.
+proc eco_scale_estimates {} {
+  set capacitance_unit [sta::unit_scale capacitance]
+  set resistance_unit [sta::unit_scale resistance]
+  set distance_unit [sta::unit_scale distance]
+  foreach { corner factor } $::env(ECO_RC_FACTORS) {
+    set scene [sta::find_scene $corner]
+    if { ![info exists ::eco_platform_rc($corner)] } {
+      set ::eco_platform_rc($corner) [list [est::wire_signal_resistance $scene] [est::wire_signal_capacitance $scene] \
+        [est::wire_clk_resistance $scene] [est::wire_clk_capacitance $scene]]
+    }
+    lassign $::eco_platform_rc($corner) signal_r signal_c clock_r clock_c
+    set wire_c [expr { $factor * $::env(ECO_ESTIMATE_FACTOR) * $distance_unit / $capacitance_unit }]
+    set wire_r [expr { $::env(ECO_ESTIMATE_FACTOR) * $distance_unit / $resistance_unit }]
+    set_wire_rc -corner $corner -signal -resistance [expr { $wire_r * $signal_r }] \
+      -capacitance [expr { $wire_c * $signal_c }]
+    set_wire_rc -corner $corner -clock -resistance [expr { $wire_r * $clock_r }] \
+      -capacitance [expr { $wire_c * $clock_c }]
+    puts [format "Estimates at %s: signal wire %.4f ohm/um, %.4f fF/um" $corner \
+      [expr { 1e-6 * [est::wire_signal_resistance $scene] }] \
+      [expr { 1e9 * [est::wire_signal_capacitance $scene] }]]
+  }
+}
+
 proc eco_report_corners { stage } {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]

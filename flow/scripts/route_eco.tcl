@@ -75,6 +75,7 @@ global_route -start_incremental
 # others keep their extracted parasitics. repair_timing would switch back to
 # the guides on a routed design, so it is told that the design is unrouted.
 est::set_parasitics_src placement
+eco_scale_estimates
 rename design_is_routed design_is_routed_checked
 proc design_is_routed { args } {
   return 0

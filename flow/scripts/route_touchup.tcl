@@ -4,11 +4,13 @@
 # of only the nets that it changes and routes them among the kept wires, then
 # fills and extracts. Ahead of the repair it buffers the routed nets over the
 # slew or capacitance limit and moves the SPI tree's inverters up their
-# branch. A second round does the same on the first round's extraction,
-# because a net that the first round changes can come back on a detour: on
+# branch. Each later round does the same on the extraction of the round
+# before, because a net that the first round changes can come back on a detour: on
 # route-7's database one round left an a221oi_1 with 118 fF of new wire and
-# func setup at -0.093 ns. The last round's database becomes
-# 5_4_touchup.odb, and every mode is timed on it.
+# func setup at -0.093 ns, and on route-9's two rounds left -0.311 ns and a
+# buf_1 at 315 fF. Rounds go on until the extraction meets setup and hold and
+# has no long net. The last round's database becomes 5_4_touchup.odb, and
+# every mode is timed on it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_COMMON_TCL)
 file delete $::env(RESULTS_DIR)/5_4_touchup.odb
@@ -72,8 +74,15 @@ proc touchup_round { round spef_prefix } {
   }
 
   set setup [sta::worst_slack_scene [sta::find_scene slow] max]
-  if { $round > 1 && $setup >= 0 && [dict size $long_nets] == 0 } {
-    puts "Touch-up round $round: setup met and no long routed net, nothing to do"
+  set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+  if { $round > 1 && $setup >= 0 && $hold >= 0 && [dict size $long_nets] == 0 } {
+    puts "Touch-up round $round: setup and hold met and no long routed net, nothing to do"
+    return ""
+  }
+  if { $round > $::env(TOUCHUP_ROUNDS) } {
+    utl::warn FLW 960 [format "After %d touch-up rounds: setup %.3f ns, hold %.3f ns, %d routed nets over the\
+      slew or capacitance limit." $::env(TOUCHUP_ROUNDS) [expr { 1e9 * $setup }] [expr { 1e9 * $hold }] \
+      [dict size $long_nets]]
     return ""
   }
 
@@ -153,6 +162,7 @@ proc touchup_round { round spef_prefix } {
   puts "Touch-up SPI tree: [dict size $rewired_nets] clock nets rewired"
 
   est::set_parasitics_src placement
+  eco_scale_estimates
   rename design_is_routed design_is_routed_checked
   proc design_is_routed { args } {
     return 0
@@ -218,15 +228,22 @@ proc touchup_round { round spef_prefix } {
 }
 
 # ROUNDS
-# A failure in the second round keeps the first round's database, and the
-# log says so.
+# Rounds go on while the last extraction misses setup or hold or has a routed
+# net over its limit, up to TOUCHUP_ROUNDS. The round after the last only
+# reports. A failure in a later round keeps the database of the round before,
+# and the log says so.
 set final [touchup_round 1 $::env(OBJECTS_DIR)/5_3_eco_after]
 set final_stage touchup_1
-if { [catch { touchup_round 2 $::env(OBJECTS_DIR)/5_4_touchup_1 } second] } {
-  utl::warn FLW 959 "Touch-up round 2 failed, round 1 is kept: $second"
-} elseif { $second ne "" } {
-  set final $second
-  set final_stage touchup_2
+for { set round 2 } { $round <= $::env(TOUCHUP_ROUNDS) + 1 } { incr round } {
+  if { [catch { touchup_round $round $::env(OBJECTS_DIR)/5_4_$final_stage } next] } {
+    utl::warn FLW 959 "Touch-up round $round failed, the database of $final_stage is kept: $next"
+    break
+  }
+  if { $next eq "" } {
+    break
+  }
+  set final $next
+  set final_stage touchup_$round
 }
 file copy -force $final $::env(RESULTS_DIR)/5_4_touchup.odb
 puts "Touch-up result: [file tail $final]"
