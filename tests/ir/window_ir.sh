@@ -40,7 +40,7 @@ for tool in openroad python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-[ "$jobs" -ge 1 ] && [ "$jobs" -le 4 ] || fail "IR_JOBS=$jobs, want 1 to 4"
+[ "$jobs" -ge 1 ] && [ "$jobs" -le 8 ] || fail "IR_JOBS=$jobs, want 1 to 8"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib
 libs=(
