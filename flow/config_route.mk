@@ -76,6 +76,7 @@ export ECO_SCAN_DELAY_CELL = sg13g2_dlygate4sd3_1
 export ECO_SCAN_DELAY_FAST = 0.24
 export ECO_SCAN_DELAY_SLOW = 0.7
 export ECO_UNLOCK_RADII = 10 25 50 100
+export ECO_ANTENNA_BUFFER = sg13g2_buf_8
 
 # DETAILED ROUTE
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/reserved_pads.tcl

@@ -231,6 +231,61 @@ proc eco_count_changes { block cells_before } {
   return [list $added $resized $moved $changed]
 }
 
+# A net that diodes and new routes leave over its antenna ratio gets a
+# buffer beside each gate pin that violates. The pin then sees only the short
+# new net, and the long wire ends at the buffer's larger gate (ECO_ANTENNA_BUFFER,
+# sg13g2_buf_8 with 0.725 um2 against 0.315 at a buf_4 input). On route-9's
+# database a touch-up round left one such net after three rounds of diodes and
+# routing: Metal3 at 271 times the gate area of a buf_4 input, limit 200. Only
+# the split nets lose their wires.
+proc eco_split_antenna_nets { antenna_report } {
+  set block [ord::get_db_block]
+  set report [open $antenna_report]
+  set pin_name ""
+  set pins {}
+  foreach line [split [read $report] \n] {
+    if { [regexp {^\s*Pin:\s+(\S+)} $line -> name] } {
+      set pin_name $name
+    } elseif { [string match *VIOLATED* $line] && $pin_name ne "" && $pin_name ni $pins } {
+      lappend pins $pin_name
+    }
+  }
+  close $report
+  if { [llength $pins] == 0 } {
+    utl::error FLW 961 "The antenna report $antenna_report names no violating pin."
+  }
+
+  set cells_before [eco_cell_snapshot $block]
+  global_route -start_incremental
+  set split_nets [dict create]
+  foreach pin_name $pins {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+    set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
+    dict set split_nets [$net getName] $net
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::env(ECO_ANTENNA_BUFFER) -load_pins [list [sta::find_pin $pin_name]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name antenna_split
+  }
+  eco_legalize $block $cells_before
+  lassign [eco_count_changes $block $cells_before] added resized moved changed_insts
+  global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+  foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set split_nets [$net getName] $net
+      }
+    }
+  }
+  dict for { name net } $split_nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Antenna pins split off by a buffer: $pins ($added cells added, [dict size $split_nets] nets routed again)"
+}
+
 # Detailed routing of the nets without wires among the kept wires, antenna
 # rounds with a ratio margin, one more route and round for a net that still
 # fails, and the checks: no violation, no antenna net and no unrouted net.
@@ -285,6 +340,12 @@ proc eco_route { stage } {
   }
 
   set antenna_nets [check_antennas -report_file $antenna_report]
+  if { $antenna_nets > 0 } {
+    eco_split_antenna_nets $antenna_report
+    file delete $drc_report
+    detailed_route {*}$route_args
+    set antenna_nets [check_antennas -report_file $antenna_report]
+  }
   if { ![file exists $drc_report] } {
     utl::error FLW 955 "The router wrote no violation report ($drc_report)."
   }
