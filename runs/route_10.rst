@@ -1,7 +1,7 @@
 Route-10: the routed-database repair closes on the extraction
 ===============================================================
 
-Run ``route-10`` is ``make gds FLOW_THREADS=10`` on a clean checkout of 98e520e with an empty build folder, pulled to 4195413 before the routed-database stages ran (below), then ``signoff run signoff/hammerhead.toml -j 8`` and the own checks with their bad-input twins in the same checkout, side by side. The commits after 98e520e change only the two routed-database stages, their settings, the IR script's session limit and the documents. The GDS took {{GDS_TIME}}, the ``signoff`` run {{SO_TIME}}.
+Run ``route-10`` is ``make gds FLOW_THREADS=10`` on a clean checkout of 98e520e with an empty build folder, pulled to 4195413 before the routed-database stages ran (below), then ``signoff run signoff/hammerhead.toml -j 8`` and the own checks with their bad-input twins in the same checkout, side by side. The commits after 98e520e change only the two routed-database stages, their settings, the IR script's session limit and the documents. The GDS took 3 hours 37 minutes from the start to the GDS, with the touch-up's four rounds about an hour of it and a stop of a few minutes at the first touch-up (below), the ``signoff`` run 1 hour 40 minutes (``drc`` 6,010 s of it), beside ``func-ir``'s six power sessions.
 
 Cause of route-9's setup miss
 -----------------------------
@@ -54,9 +54,53 @@ Run notes
 
 The ``make gds`` of 98e520e had read ``flow/route.mk`` before the pull, so its touch-up recipe lacked ``TOUCHUP_ROUNDS`` and stopped at the first round (``can't read "::env(TOUCHUP_ROUNDS)"``). The touch-up command and the lines after it in the recipe of 4195413 were run by hand on the repair stage's ``5_3_fillcell.odb``, and ``make gds`` went on from there. A first ``make gds`` after that began the tree stage again, because ``flow/config_route.mk``, which holds the settings of every stage after placement, is among its inputs. It was stopped in the tree stage's repair, and the dates of the later stages' files were set after those of the tree stage's files, whose contents are no longer the ones that global routing read. A clean build of 4195413 runs the same commands, and the routed-database stages' code that ran is that of 4195413.
 
-{{SIGNOFF}}
+Sign-off
+--------
 
-{{FIGURES}}
+The whole run, which read the pending rows of route-9, ended::
+
+    FAIL  electrical   25 of 31 items passed
+            fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_core.u_error_terms.u_bank0.u_macro/A_CLK 0.3836 ns (at most 0.38)
+            fail pending/capacitance/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    FAIL  slack        57 of 59 items passed
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    PASS  lvs          26 of 26 items passed, 3206 s
+    PASS  drc          3 of 3 items passed, 6010 s
+    FAIL  record       16 of 18 items passed
+            fail setup_slack_ns: 0.13811, recorded as -0.31111 (within 0.194)
+    SIGNOFF FAIL hammerhead (not signed off): 26 passed; failed: slack, electrical, record; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+The same slew line stands in shift and capture. 30a8d7e removes the five rows and lists the ``A_CLK`` slew in its place, and ``signoff run --only lock,design,bench,size,placement,crossings,slack,clocks,electrical,routing,sdc,constrained,exceptions,power,goals,record --record`` on route-10's results in a clean checkout of 30a8d7e gave::
+
+    PASS  slack        57 of 57 items passed, 580 s
+    OPEN  electrical   25 of 28 items passed, 579 s (the A_CLK slew in three modes, pending)
+    OPEN  routing      5 of 6 items passed (top_layer, the tool row)
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL hammerhead (not signed off): 13 passed; open: routing, electrical; not applicable: record
+
+The pin's net is ``clock_balance_215_out``: a ``buf_16`` of group 2's tree at (2410, 1756) um drives ``clkbuf_2_3_0_clk_group2_regs`` beside it and the ``A_CLK`` pins of banks 0 and 1 at (825, 2495) and (1809, 2495) um, 290 fF of wire. The slew at the far pin is the wire's. The touch-up skips macro pins in its long-net step, since it was written for pads, so the flow never buffered it. Trial pins-10 below mends it.
+
+
+Figures
+-------
+
+============================================ ======================= =======================
+Figure                                       Route-9                 Route-10
+============================================ ======================= =======================
+Setup, func and capture, slow                -0.311 ns (7 endpoints) +0.138 ns
+Setup, shift, slow                           +1.478 ns with e9ed6b2  +2.655 ns
+Hold, worst of every mode and corner         +0.048 ns               +0.042 ns (shift and capture, fast)
+Pins over a capacitance limit                1 (314.8 fF)            0
+Pins over a slew limit                       0                       1 (A_CLK, 0.3836 ns at fast)
+Power on the workload run                    23.707 mW               23.685 mW
+Cell area after routing                      1.28 mm2                1.28 mm2
+Hold buffers                                 2.89%                   2.96%
+Func IR, 1.25 x peak (estimate)              64 points only          VDD 0.77%, VSS 0.63% (whole sweep)
+Shift IR, 1.25 x peak (estimate)             VDD 0.93%, VSS 0.95%    VDD 0.92%, VSS 0.94%
+``signoff`` static IR at the workload        0.28%                   0.28%
+DRC markers, LVS                             0, 26 of 26             0, 26 of 26
+============================================ ======================= =======================
+
 
 Own checks
 ----------

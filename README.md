@@ -10,7 +10,7 @@ The design on main was last laid out by run `route-10` (`runs/route_10.rst`): `m
 
 Route-10 carries the mend of the routed-database repair. Route-9's flow had judged its last repair on placement estimates of the changed nets, which lacked the slow corner's scaling and the length that routing adds, so a net that read +0.038 ns in the estimate came back at -0.311 ns. The estimates are now scaled to the extraction, and the touch-up repeats until the extraction of its own wires meets setup and hold. Setup at slow is +0.138 ns in func and capture, and no pin is over its capacitance limit.
 
-{{SIGNOFF_PARA}}
+The whole `signoff run` ended `SIGNOFF FAIL` with 26 items passed. It ran with the pending rows of route-9, so `slack` and `electrical` failed on five rows that route-10 no longer needs (setup in func and capture, capacitance in three modes), `electrical` also on one new miss, and `record` on route-9's figures in `runs/signoff.csv`. `signoff run --only lock,design,bench,size,placement,crossings,slack,clocks,electrical,routing,sdc,constrained,exceptions,power,goals,record --record` with the pending rows of 30a8d7e then gave `SIGNOFF PARTIAL`, 13 items passed, open only `routing` (the `top_layer` tool row) and `electrical`, and renewed `runs/signoff.csv`. The one miss left is the slew of error-term bank 0's `A_CLK` at fast, 0.3836 ns against the macro's 0.38 ns, pending. DRC is clean on the kit's decks, LVS passes 26 of 26, and every own check passes with its twin, so the layout is not signed off only for that pin and the tool row.
 
 Power on the workload run is 23.685 mW. `make func-ir` traced the whole 512-point sweep and rated its 1,580 windows of 100 cycles in six sessions (81 minutes in all): VDD 0.77% and VSS 0.63% at 1.25 times the 33.74 mW peak window (estimate). The hand-off views were rebuilt from route-10 (`runs/handoff_route10.rst`).
 
@@ -47,10 +47,10 @@ The design is not signed off, since only SIGNOFF PASS counts.
 | Write latency, dwell end to trace write | at most 120 cycles | 100, from the pin monitors, and LATENCY agrees | 100 |
 | Settle latency at 50 MS/s, block end to first dwell sample | at most 8 cycles | 3, from the pin monitors, and LATENCY agrees | 3 |
 | Bench on RTL and on the netlists | every run passes | RTL 12 of 12, final netlist 14 of 14 (`gatesim`) | the same |
-| Coverage | 90% of lines and of branches | 100% lines, 98.71% branches (the same RTL and bench as route-9) | 100%, 98.71% |
+| Coverage | 90% of lines and of branches | 100% lines, 98.71% branches | 100%, 98.71% |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 | Equivalence, RTL against the final netlist | proved | `equiv` and `rtl` pass (215 of 26,157 compare points of `rtl` rest on 20,000 random cycles) | `equiv` and `rtl` pass |
-| DRC and LVS | clean | {{DRCLVS}} | clean |
+| DRC and LVS | clean | no marker from the kit's KLayout rules and density deck on the GDS with seal ring and fill; LVS 26 of 26 items | clean |
 | Antennas | the kit's ratios | `check_antennas` (the `antenna` item) passes; the kit's `antenna.drc` deck was not run | the same |
 
 The IR figures of the own checks rest on the typical Liberty only and are estimates.
@@ -66,7 +66,7 @@ Closed:
 - Full RTL at LANES=2, chosen at the first synthesis (`runs/first_synthesis.rst`).
 - Self-checking top-level testbench of seven tests in twelve runs, with checks for each of the three faults mended in 5683a85 that fail on the RTL before it. Its figures come from monitors on the pins, and the chip's LOST and LATENCY registers must agree with them.
 - Power on the workload run at 23.685 mW against the 45.97 mW target (`runs/route_10.rst`, `runs/power_route8.rst`, `runs/power_1.rst`).
-- On route-10: setup and hold in every mode and corner, capacitance and fanout, clock slew and port skew, {{CLOSED_DRC}}equivalence, gate-level bench, crossings, and the own checks of the table. Every own check and its bad-input twin ran to its end on route-10's database, `func-ir` over the whole sweep, and each twin caught every case.
+- On route-10: setup and hold in every mode and corner, capacitance and fanout, clock slew and port skew, DRC, LVS, equivalence, gate-level bench, crossings, and the own checks of the table. Every own check and its bad-input twin ran to its end on route-10's database, `func-ir` over the whole sweep, and each twin caught every case.
 - The hand-off of release 1.0.1 (`make handoff HANDOFF_RUN=route-8`): GDS with seal ring and fill, netlists, abstract LEF, Liberty and SPEF per corner, SDC per mode, pinout, chain definitions and both IR reports, each read back once (`runs/handoff_route8.rst`).
 
 Open:
@@ -105,7 +105,7 @@ The test command is `make ci`, which `.ci/run` calls after installing missing De
 | `make region-density` | placed cell area and density of each floorplan region |
 | `make func-ir`, `make shift-ir`, `make hold-buffers`, `make top-layer`, `make group-offsets`, `make scan-enable` | the project's own checks on the final database, each with a `-bad` twin |
 | `make macro-pins` | trial stage on the routed database: a buffer beside each SRAM input over its slew limit, into `5_5_macro_pins.odb` |
-| `make signoff` | the flow to GDS, the whole sign-off run and every own check; on route-10 the GDS took about 3 h 30 min on 10 threads (the touch-up's four rounds about an hour of it), `signoff run` {{SO_TIME}} on 8 cores with `drc` the longest item, and `func-ir` 81 min with six power sessions (`IR_JOBS=6`; its default is 4), all beside each other |
+| `make signoff` | the flow to GDS, the whole sign-off run and every own check; on route-10 the GDS took about 3 h 30 min on 10 threads (the touch-up's four rounds about an hour of it), `signoff run` 1 h 40 min on 8 cores with `drc` the longest item, and `func-ir` 81 min with six power sessions (`IR_JOBS=6`; its default is 4), all beside each other |
 
 | Folder | Contents |
 |---|---|
