@@ -67,14 +67,16 @@ Closed:
 - Self-checking top-level testbench of seven tests in twelve runs, with checks for each of the three faults mended in 5683a85 that fail on the RTL before it. Its figures come from monitors on the pins, and the chip's LOST and LATENCY registers must agree with them.
 - Power on the workload run at 23.685 mW against the 45.97 mW target (`runs/route_10.rst`, `runs/power_route8.rst`, `runs/power_1.rst`).
 - On route-10: setup and hold in every mode and corner, capacitance and fanout, clock slew and port skew, DRC, LVS, equivalence, gate-level bench, crossings, and the own checks of the table. Every own check and its bad-input twin ran to its end on route-10's database, `func-ir` over the whole sweep, and each twin caught every case.
+- The hand-off views of route-10 (`make handoff HANDOFF_RUN=route-10`, `runs/handoff_route10.rst`), each read back once.
 - The hand-off of release 1.0.1 (`make handoff HANDOFF_RUN=route-8`): GDS with seal ring and fill, netlists, abstract LEF, Liberty and SPEF per corner, SDC per mode, pinout, chain definitions and both IR reports, each read back once (`runs/handoff_route8.rst`).
 
 Open:
 
 - The `A_CLK` pin of error-term bank 0 has 0.3836 ns of slew at fast against the macro's 0.38 ns (rows in `signoff/pending`). One `buf_16` of group 2's tree drives the clock pins of banks 0 and 1 over 1.6 mm of wire, and the touch-up leaves macro pins to sign-off. `make macro-pins` (a trial stage that `make gds` does not run yet) puts a `buf_4` beside each SRAM input over its limit. On route-10's database it took the pin off the flow's list and left func setup at +0.019 ns in the flow's own timing (run `pins-10` in `runs/route_10.rst`), and `signoff run --only lock,design,electrical,slack` on that database found no slew item failing, with setup at +0.019 ns. It needs a whole run with the stage in `make gds`.
 - `routing:top_layer` stays open as a fault of the check: it counts the 47 signal ports, which sit on their TopMetal2 bond pads as a padded chip's ports must. `make top-layer` stands in for it and passes.
-- The clock tree misses its own aims: the latest register arrives at 4.66 ns in the groups and 5.12 ns at the far ADC sample registers (aim 3.5 ns), with 379 balance buffers (aim 200), because aligning the ADC branch pads group 0 and the other groups follow it (`runs/tree_trials.rst`).
+- The clock tree misses its own aims (figures of route-9's tree stage, not measured on route-10): the latest register arrives at 4.66 ns in the groups and 5.12 ns at the far ADC sample registers (aim 3.5 ns), with 379 balance buffers (aim 200), because aligning the ADC branch pads group 0 and the other groups follow it (`runs/tree_trials.rst`).
 - Hold has 42 ps of margin at fast in shift and capture.
+- The repair stage's own estimate is now pessimistic: on route-10 it read -1.080 ns where the extraction of its wires gave -0.053 ns, most likely on long nets that the router put on Metal4 and Metal5, whose resistance the scaled estimate overstates. The touch-up's estimates stayed within 0.04 ns of its extractions.
 - The touch-up's stop test counts the ten output pads' nets to their bond pads, which its buffer step cannot split, so it always runs all four rounds (about 14 minutes each on 10 threads) even when setup and hold are met.
 - The SPI frame reset keeps an arbitration window: if the rise of `port_ready` meets a frame's first rising `spi_sclk` edge within the setup window of `frame_refused`, that flop can resolve late and the frame logic can leave reset after the edge, so the frame would be neither taken nor ignored whole. It needs a frame that starts 120 to 200 ns after `rst_n` rises and a metastable flop, and no test reaches it.
 - The term write data, addresses and enables of ET0 to ET3 cross rows 2 and 3 from channel 2 without a register at the crossing. The placer puts the SPI and register flops near the core centre.
