@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: func-ir func-ir-bad shift-ir shift-ir-bad hold-buffers hold-buffers-bad top-layer top-layer-bad group-offsets group-offsets-bad scan-enable scan-enable-bad
-.PHONY: macro-pins region-density ci model-test cases cases-check bench mutants verify early check-floorplan check-floorplan-bad scan-sim scan-sim-bad four-state four-state-bad signoff
+.PHONY: region-density ci model-test cases cases-check bench mutants verify early check-floorplan check-floorplan-bad scan-sim scan-sim-bad four-state four-state-bad signoff
 
 # MODEL
 model-test:
@@ -119,15 +119,6 @@ scan-enable: $(FINAL_ODB) $(FINAL_SPEF)
 
 scan-enable-bad: $(FINAL_ODB) $(FINAL_SPEF)
 	tests/scan_enable_bad.sh $(FINAL_ODB) $(FINAL_SPEF)
-
-# SRAM input pins over their slew limit get a buffer beside them on the routed
-# database (5_5_macro_pins.odb). A trial stage: make gds does not run it yet.
-macro-pins: $(RESULTS)/5_5_macro_pins.odb
-
-$(RESULTS)/5_5_macro_pins.odb: $(RESULTS)/5_route.odb flow/scripts/macro_pins.tcl
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/macro_pins.tcl) RUN_LOG_NAME_STEM=5_5_macro_pins \
-	  MACRO_PINS_INPUT=5_route.odb MACRO_PIN_BUFFER=sg13g2_buf_4 MACRO_PIN_BUFFER_OFFSET=5 \
-	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) ECO_COMMON_TCL=$(abspath flow/scripts/eco_common.tcl)
 
 # Placed cell area and density of each floorplan region.
 region-density: $(RESULTS)/3_place.odb

@@ -48,15 +48,14 @@ ECO_ANTENNA_MARGIN = 20
 # Timing is repaired on the routed database, which route_eco.tcl then routes
 # again and fills as 5_3_fillcell.odb. route_touchup.tcl repairs in rounds on
 # the extraction of those wires, up to TOUCHUP_ROUNDS, routes only the nets
-# that it changes and writes 5_4_touchup.odb, which becomes 5_route.odb. On
-# route-7's database two rounds took func setup from -0.174 to -0.018 ns in
-# the flow's own timing, cleared the slew pins and the SPI register's port
-# skew (runs/route_7.rst).
+# that it changes and writes 5_4_touchup.odb. On route-7's database two rounds
+# took func setup from -0.174 to -0.018 ns in the flow's own timing, cleared
+# the slew pins and the SPI register's port skew (runs/route_7.rst).
 TOUCHUP_SETUP_MARGIN = 0.1
 TOUCHUP_ROUNDS = 4
 TOUCHUP_LONG_NET_BUFFER = sg13g2_buf_4
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/route.mk \
+$(RESULTS)/5_4_touchup.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk $(FLOW_DIR)/route.mk \
   $(addprefix $(FLOW_DIR)/scripts/,route_eco.tcl route_touchup.tcl eco_common.tcl scan_hold_list.tcl \
     reserved_pads.tcl fastroute.tcl route_layers.tcl)
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_3_route_eco \
@@ -65,7 +64,18 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FLOW_DIR)/config_route.mk $(F
 	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) TOUCHUP_SETUP_MARGIN=$(TOUCHUP_SETUP_MARGIN) TOUCHUP_ROUNDS=$(TOUCHUP_ROUNDS) \
 	  TOUCHUP_LONG_NET_BUFFER=$(TOUCHUP_LONG_NET_BUFFER) \
 	  ECO_COMMON_TCL=$(abspath $(FLOW_DIR)/scripts/eco_common.tcl)
-	cp $(RESULTS)/5_4_touchup.odb $@
+
+# SRAM input pins still over their slew limit get a buffer beside them, which
+# macro_pins.tcl places and routes as 5_5_macro_pins.odb, the routed database.
+MACRO_PIN_BUFFER = sg13g2_buf_4
+MACRO_PIN_BUFFER_OFFSET = 5
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_touchup.odb $(FLOW_DIR)/scripts/macro_pins.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/scripts/macro_pins.tcl) RUN_LOG_NAME_STEM=5_5_macro_pins \
+	  MACRO_PINS_INPUT=5_4_touchup.odb MACRO_PIN_BUFFER=$(MACRO_PIN_BUFFER) \
+	  MACRO_PIN_BUFFER_OFFSET=$(MACRO_PIN_BUFFER_OFFSET) \
+	  ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) ECO_COMMON_TCL=$(abspath $(FLOW_DIR)/scripts/eco_common.tcl)
+	cp $(RESULTS)/5_5_macro_pins.odb $@
 	$(ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

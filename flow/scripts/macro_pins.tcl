@@ -1,14 +1,12 @@
-# SRAM input pins over their slew limit on the routed database. The touch-up
-# leaves macro pins alone, and on route-10 one buf_16 of group 2's tree drove
-# the A_CLK pins of banks 0 and 1 over 1.6 mm of wire, 0.3836 ns at fast
-# against the macro's 0.38. Each such pin gets a buffer beside it that drives
-# it alone. The later clock edge at the bank costs its read paths the buffer's
-# delay (route-10: 0.593 ns of setup to spare at slow) and gives it to the
-# paths into the bank.
+# The touch-up leaves macro pins alone, so a clock buffer that drives the A_CLK
+# pins of two banks across the core can leave the far pin over the macro's
+# 0.38 ns slew limit at fast. Each SRAM input over its limit gets a buffer
+# beside it that drives it alone. The later clock edge at that bank costs its
+# read paths the buffer's delay and gives it to the paths into the bank.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_COMMON_TCL)
 set ::eco_prefix 5_5
-load_design $::env(MACRO_PINS_INPUT) 5_route.sdc
+load_design $::env(MACRO_PINS_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
