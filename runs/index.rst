@@ -39,9 +39,10 @@ power-1            5116303       GDS       -0.075       -0.075     +0.096    0  
 route-9            5683a85       sign-off  -0.311       -0.73      +0.048    0        0       1.28 mm2 route_9.rst
 route-10           4195413       sign-off  +0.138       0.00       +0.042    0        0       1.28 mm2 route_10.rst
 pins-10            30a8d7e       ECO       +0.019       0.00       +0.042    0        n/a     1.28 mm2 route_10.rst
+route-11           8372aa5       sign-off  +0.019       0.00       +0.042    0        0       1.28 mm2 route_11.rst
 ================== ============= ========= ============ ========== ========= ======== ======= ======== =============================
 
 Area is standard-cell area with flops counted as scan flops.
 Overflow at placement is the placer's estimate of overflowed routing tiles; at global route and later it is the global router's overflow.
 At sign-off, WNS and TNS are setup at the slow corner in func, hold is the worst of every mode and corner, DRC counts the kit deck's markers and area is the cell area after routing.
-``route-pilot`` ran from the flow scripts of f876915 with stage settings that landed in the next commit. The closure trials 1 and 2 ran steps of d3ae2ad before it was complete (their differences are in the record), and trial 3 is d3ae2ad itself, judged at global route. Their area is the cell area after the clock tree. ``route-2`` gives the global-route figures of its setup-only repair and the router's own violation count when its detailed route was stopped in iteration 17. ``eco-route-1`` is the repair stage on route-1's routed database, with an earlier state of the script and its own extraction. ``route-3`` gives the figures of ``signoff run --only`` on its database after the repair stage on the routed database (timing and layout items; the record also gives those from before it), and ``route-3-c2`` is the tree step of 611dd66 on route-3's placement, judged at global route. ``route-4`` gives the figures of ``signoff run --only`` on its database after the repair stage (every item but the RTL-only ones, ``equiv`` and ``rtl``). ``eco-route-4`` is the repair stage of fc28340 on route-4's first detailed route (flow 7f008d0 otherwise), checked with the same ``signoff run --only`` items. ``route-5`` ran on 4666b5f from a clean build folder; its repair stage was resumed from its failed database with the step of c47503d (``route_5.rst``), and ``drc`` had not ended when it was recorded. ``route-6`` is a whole ``make signoff`` on a clean checkout of 26feee6 (flow 4666b5f with c47503d), which reproduced route-5 and ran the kit's decks on the fill of 8d82ea8 (``route_6.rst``). ``touchup-6`` is ``make touchup`` on a copy of route-6's build folder, timed by the stage's own extraction (``touchup_6.rst``). ``grt-7b`` is the tree and global route steps of 581a938 on a copy of route-6's build folder at 6 threads, routed on to the repair stage with the same figures as route-7. ``route-7`` is a whole ``make signoff`` on a clean checkout of 581a938. ``touchup-7`` is the touch-up stage of b88df67 on a copy of grt-7b's repaired database, with its tail run in a session of its own after FLW-0956, checked by ``signoff run`` apart from ``make signoff`` (``route_7.rst``). ``touchup-8a`` and ``touchup-8b`` are the touch-up stage of 4ee08be (one round, 4 threads) and of b4f54e6 (two rounds, 6 threads) on copies of route-7's repaired database, timed by ``signoff run --only slack,clocks,electrical`` in their own output folders. ``route-8`` is a whole ``make signoff`` on a clean checkout of ba96ff8, the run of release 1.0. The bad-input twins, the group mux margin, the antenna decks on the GDS and the hand-off views of release 1.0.1 were run later on its database (``checks_route8.rst``). ``diodes-8`` is the tree stage and everything after it with the SRAM input diodes of d3827b8, on a copy of route-8's placement at 8 threads, checked by ``signoff run --only`` with 11 items and no ``drc``. ``feed-8`` and ``diodes-feed-8`` are the touch-up stage of cf2087f and everything after it on copies of the repaired databases of route-8 (6 threads) and diodes-8 (8 threads, ``SRAM_DIODES=1``), checked by ``signoff run --only`` with 10 and 15 items (``feed_trial.rst``). ``route-8b`` is ``make gds FLOW_THREADS=8`` on a clean checkout of ba96ff8, which rebuilt route-8's database for the power measurement of release 1.1; its figures are the flow's own timing after the touch-up, line for line route-8's, and ``signoff`` power gave 51.079 mW (``power_route8.rst``). ``tree-T9`` and ``tree-T12`` are the tree stage alone on copies of route-8's and power-1's placed databases, with the tree stage's own timing on placement parasitics (``tree_trials.rst``). ``power-1`` is ``make gds FLOW_THREADS=6`` on a clean checkout of 5116303, checked by ``signoff run --only slack,clocks,electrical,power`` on its final database (``power_1.rst``). ``route-9`` is ``make gds FLOW_THREADS=10`` on a clean checkout of 5683a85, then ``make signoff FLOW_THREADS=10 SIGNOFF_CORES=12`` in the same checkout after a pull to c56f52f, which changed no stage input; its figures are the whole run's, and the record also gives those of ``signoff run --only`` with the configuration of e9ed6b2 (``route_9.rst``). ``route-10`` is ``make gds FLOW_THREADS=10`` on a clean checkout of 98e520e, pulled to 4195413 before the routed-database stages, with the touch-up and the lines after it run by hand after the first touch-up stopped (``route_10.rst``); ``signoff run`` and the own checks ran on its files in the same checkout. ``pins-10`` is ``make macro-pins FLOW_THREADS=4`` of 30a8d7e on route-10's routed database, with the figures of ``signoff run --only lock,design,electrical,slack`` on its database.
+``route-pilot`` ran from the flow scripts of f876915 with stage settings that landed in the next commit. The closure trials 1 and 2 ran steps of d3ae2ad before it was complete (their differences are in the record), and trial 3 is d3ae2ad itself, judged at global route. Their area is the cell area after the clock tree. ``route-2`` gives the global-route figures of its setup-only repair and the router's own violation count when its detailed route was stopped in iteration 17. ``eco-route-1`` is the repair stage on route-1's routed database, with an earlier state of the script and its own extraction. ``route-3`` gives the figures of ``signoff run --only`` on its database after the repair stage on the routed database (timing and layout items; the record also gives those from before it), and ``route-3-c2`` is the tree step of 611dd66 on route-3's placement, judged at global route. ``route-4`` gives the figures of ``signoff run --only`` on its database after the repair stage (every item but the RTL-only ones, ``equiv`` and ``rtl``). ``eco-route-4`` is the repair stage of fc28340 on route-4's first detailed route (flow 7f008d0 otherwise), checked with the same ``signoff run --only`` items. ``route-5`` ran on 4666b5f from a clean build folder; its repair stage was resumed from its failed database with the step of c47503d (``route_5.rst``), and ``drc`` had not ended when it was recorded. ``route-6`` is a whole ``make signoff`` on a clean checkout of 26feee6 (flow 4666b5f with c47503d), which reproduced route-5 and ran the kit's decks on the fill of 8d82ea8 (``route_6.rst``). ``touchup-6`` is ``make touchup`` on a copy of route-6's build folder, timed by the stage's own extraction (``touchup_6.rst``). ``grt-7b`` is the tree and global route steps of 581a938 on a copy of route-6's build folder at 6 threads, routed on to the repair stage with the same figures as route-7. ``route-7`` is a whole ``make signoff`` on a clean checkout of 581a938. ``touchup-7`` is the touch-up stage of b88df67 on a copy of grt-7b's repaired database, with its tail run in a session of its own after FLW-0956, checked by ``signoff run`` apart from ``make signoff`` (``route_7.rst``). ``touchup-8a`` and ``touchup-8b`` are the touch-up stage of 4ee08be (one round, 4 threads) and of b4f54e6 (two rounds, 6 threads) on copies of route-7's repaired database, timed by ``signoff run --only slack,clocks,electrical`` in their own output folders. ``route-8`` is a whole ``make signoff`` on a clean checkout of ba96ff8, the run of release 1.0. The bad-input twins, the group mux margin, the antenna decks on the GDS and the hand-off views of release 1.0.1 were run later on its database (``checks_route8.rst``). ``diodes-8`` is the tree stage and everything after it with the SRAM input diodes of d3827b8, on a copy of route-8's placement at 8 threads, checked by ``signoff run --only`` with 11 items and no ``drc``. ``feed-8`` and ``diodes-feed-8`` are the touch-up stage of cf2087f and everything after it on copies of the repaired databases of route-8 (6 threads) and diodes-8 (8 threads, ``SRAM_DIODES=1``), checked by ``signoff run --only`` with 10 and 15 items (``feed_trial.rst``). ``route-8b`` is ``make gds FLOW_THREADS=8`` on a clean checkout of ba96ff8, which rebuilt route-8's database for the power measurement of release 1.1; its figures are the flow's own timing after the touch-up, line for line route-8's, and ``signoff`` power gave 51.079 mW (``power_route8.rst``). ``tree-T9`` and ``tree-T12`` are the tree stage alone on copies of route-8's and power-1's placed databases, with the tree stage's own timing on placement parasitics (``tree_trials.rst``). ``power-1`` is ``make gds FLOW_THREADS=6`` on a clean checkout of 5116303, checked by ``signoff run --only slack,clocks,electrical,power`` on its final database (``power_1.rst``). ``route-9`` is ``make gds FLOW_THREADS=10`` on a clean checkout of 5683a85, then ``make signoff FLOW_THREADS=10 SIGNOFF_CORES=12`` in the same checkout after a pull to c56f52f, which changed no stage input; its figures are the whole run's, and the record also gives those of ``signoff run --only`` with the configuration of e9ed6b2 (``route_9.rst``). ``route-10`` is ``make gds FLOW_THREADS=10`` on a clean checkout of 98e520e, pulled to 4195413 before the routed-database stages, with the touch-up and the lines after it run by hand after the first touch-up stopped (``route_10.rst``); ``signoff run`` and the own checks ran on its files in the same checkout. ``pins-10`` is ``make macro-pins FLOW_THREADS=4`` of 30a8d7e on route-10's routed database, with the figures of ``signoff run --only lock,design,electrical,slack`` on its database. ``route-11`` is ``make gds FLOW_THREADS=10 -o build/hammerhead/results/5_4_touchup.odb`` of 8372aa5 on a copy of route-10's checkout and build folder, which ran the SRAM pin step, finishing, seal ring and fill on route-10's touch-up database; ``signoff run`` and the own checks ran on its files in the same checkout (``route_11.rst``).
