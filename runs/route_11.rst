@@ -43,7 +43,7 @@ Sign-off
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF OPEN hammerhead (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-Every item but ``routing:top_layer``, the ``tool:`` row, passed, the ``record`` item against route-10's figures. ``signoff run --only lock,design,bench,size,placement,routing,slack,power,constrained,exceptions,goals,record --record`` in its own output folder then renewed ``runs/signoff.csv``.
+Every item but ``routing:top_layer``, the ``tool:`` row, passed, the ``record`` item against route-10's figures. ``signoff run --only lock,design,bench,size,placement,routing,slack,power,constrained,exceptions,goals,record --record`` in its own output folder (12 minutes) then ended ``SIGNOFF PARTIAL``, 10 passed and ``routing`` open on the same row, and renewed ``runs/signoff.csv``.
 
 Figures
 -------
